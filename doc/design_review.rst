@@ -1,0 +1,119 @@
+Olivine-CSD design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan added S1 to S3. Each row gives the failing case, its severity, the fix
+that is now in the specification, and the test or run that covers it. The
+bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The pivot fetch held both ports of the active residual macro for 11
+       cycles after the accept, so the first candidate read of the next pass
+       came 18 cycles after the last write.
+     - high
+     - A write queue keeps port B free, the decision chain runs while the last
+       writes drain, and the pivot streams beside the first candidate. The
+       turnaround is 3 cycles.
+     - ``+test=worst`` (bursts one pass apart, FIGURE turnaround_cycles); all
+       runs compare the ports cycle for cycle with the model.
+   * - R2
+     - With one lane, lane-owned symbol ranges left field 2 without a macro,
+       and a 44-word pivot from one macro cost 22 cycles a pass.
+     - high
+     - Residual pairs belong to data fields. One lane reads both pairs and
+       fetches its pivot on four ports.
+     - Model tests of both lane counts; trial synthesis of both counts
+       (runs record).
+   * - R3
+     - An hclk-only reset during a threshold write cleared the held address and
+       data, and the clk side wrote zero to thr[0][0].
+     - high
+     - Four-phase handshakes, with resets only on request and acknowledge.
+     - ``+test=reset_ahb`` and ``+test=reset_clk``: each reset in each cycle
+       of a THR write and read, then a read-back of the whole table.
+   * - R4
+     - A reset synchronizer in the hclk domain lost the first AHB access after
+       hresetn.
+     - high
+     - hresetn is used directly in the hclk domain and timed as an input.
+     - ``+test=reset_ahb``: an access in the first cycle after release.
+   * - R5
+     - Toggle synchronizers reported a false event after a one-domain reset
+       that followed an odd number of events.
+     - high
+     - Events cross on four-phase handshakes whose reset state is idle.
+     - ``+test=reset_clk`` and ``+test=reset_ahb``: resets after odd and even
+       event counts, checking irq and STATUS.
+   * - R6
+     - After a clk-only reset the engine ran on reset configuration while the
+       registers read back the programmed values.
+     - medium
+     - A continuous configuration mirror and a snapshot at every burst start.
+     - ``+test=reset_clk`` with a programmed MAX_CODES.
+   * - R7
+     - The SRAM read budget left out the capture flop's setup, so only 0.65 ns
+       remains for wire and skew.
+     - medium
+     - Capture registers at the pins, and each macro clock pin as a skew
+       target of the clock tree.
+     - Placed and routed timing of every DOUT path at the slow corner, per
+       macro, in the run records.
+   * - R8
+     - The slack reserve for the planned dominance rule was smaller than its
+       compare.
+     - medium
+     - Both outcomes of the dominance test are formed ahead, so the accept
+       cycle gains one gate. The accept path keeps 0.5 ns and the u_select
+       leaves carry at most 6 sinks.
+     - Accept-path slack and u_select leaf fanout in the run records.
+   * - R9
+     - Both samples of a beat went through one shadow port, so loading took 704
+       cycles and a short burst waited on it.
+     - low
+     - Each beat writes one sample into each pair's shadow macro.
+     - ``+test=short_burst`` and ``+test=workload`` compared with the model.
+   * - R10
+     - A threshold write during a burst of that sector applied from some later
+       pass.
+     - low
+     - The burst copies thr[s][0..15] at its start.
+     - ``+test=thr_cfg``: the active sector's thresholds are rewritten during
+       its burst.
+   * - S1
+     - No port carried the carrier-sector index. Taken from a register, a
+       sector written after a short burst ended judged the next burst by the
+       wrong thresholds without an error.
+     - high
+     - The sector is in the mf header, stored with the shadow buffer and
+       swapped with it.
+     - ``+test=workload`` and ``+test=random``: consecutive bursts of
+       different sectors with different thresholds.
+   * - S2
+     - After a framing error or a mid-frame reset the two streams could stay
+       mispaired, and neither a one-frame nor a two-frame drop rule is safe.
+     - high
+     - Both headers carry a burst number. A burst starts only when the numbers
+       match, and the older frame is dropped.
+     - ``+test=framing`` (short and long frames on each stream, mismatches in
+       both directions) and ``+test=reset_clk`` (mid-frame resets).
+   * - S3
+     - An asynchronous reset edge inside the threshold macro's setup window
+       could write a wrong word, and nothing reloads the table.
+     - medium
+     - The threshold port takes a reset synchronized in assertion and applied
+       as a synchronous clear, for either reset, and writes only from stable
+       held registers. The table survives both resets.
+     - ``+test=reset_clk`` and ``+test=reset_ahb`` check the table after
+       resets in each cycle of a transfer. An RTL simulation cannot show a
+       setup-window upset, so the structure (no asynchronous clear on the
+       macro's driving flops) is the real cover.
