@@ -18,18 +18,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "csd_tb",
-    "files": ["tb/csd_tb.sv"],
+    "files": [
+      "tb/csd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
+      "+test=ahb",
       "+test=workload",
       "+test=worst",
       "+test=none",
@@ -50,7 +73,18 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/csd_func.sdc"]},
-  "goal": {"figure": "bench_max_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/csd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
