@@ -320,7 +320,8 @@ either ``rst_n`` or ``hresetn`` is low. An asynchronous reset edge therefore
 never changes the macro's enable, write enable or address inside its setup
 window. The engine's read request is registered in that domain before it is
 arbitrated, and a write is issued only from an AHB request whose held address
-and data are stable. The table survives either reset. Its contents are unknown
+and data are stable. The engine's read path takes the clear of ``rst_n``
+alone, so that ``hresetn`` alone never cuts a threshold copy. The table survives either reset. Its contents are unknown
 after power-up and must be written before the first burst.
 
 Configuration mirror

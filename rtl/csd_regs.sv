@@ -46,6 +46,7 @@ module csd_regs (
   logic crossing_rst_n;                 // clk side of the event and configuration crossings
   logic thr_reset_in_n;
   logic thr_rst_n;                      // synchronous clear of the threshold port
+  logic thr_engine_rst_n;               // synchronous clear of the engine's read path
 
   // The clk copy of hresetn asserts on a clk edge, because cfg_max_codes feeds engine
   // flops that hresetn does not reset.
@@ -65,6 +66,14 @@ module csd_regs (
     .rst_in_n  (thr_reset_in_n),
     .test_mode (test_mode),
     .rst_out_n (thr_rst_n)
+  );
+
+  // The engine's reads take only rst_n, so that hresetn alone never cuts a threshold copy.
+  csd_reset_sync #(.ASYNC_ASSERT(1'b0)) u_thr_engine_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (thr_engine_rst_n)
   );
 
   // CLK DOMAIN STATE
@@ -257,19 +266,25 @@ module csd_regs (
   );
 
   // The engine always wins the port, so its reads return after exactly four cycles.
-  assign ahb_access = ~engine_request & thr_request_clk & ~thr_ack & (read_wait == 3'd0);
+  assign ahb_access = thr_rst_n & ~engine_request & thr_request_clk & ~thr_ack & (read_wait == 3'd0);
 
   always_ff @(posedge clk) begin
-    if (!thr_rst_n) begin
+    if (!thr_engine_rst_n) begin
       engine_request <= 1'b0;
       port_enable <= 1'b0;
       port_write <= 1'b0;
-      read_wait <= 3'd0;
-      thr_ack <= 1'b0;
     end else begin
       engine_request <= thr_read;
       port_enable <= engine_request | ahb_access;
       port_write <= ahb_access & thr_held_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!thr_rst_n) begin
+      read_wait <= 3'd0;
+      thr_ack <= 1'b0;
+    end else begin
       read_wait <= {read_wait[1:0], ahb_access & ~thr_held_write};
 
       if (ahb_access & thr_held_write)
