@@ -393,10 +393,6 @@ module csd #(
   );
 
   if (LANES == 2) begin : g_lane1
-    logic       energy1_valid;
-    logic [3:0] energy1_code;
-    logic       energy1_final;
-
     csd_lane #(
       .FIELDS (1)
     ) u_lane1 (
@@ -421,9 +417,9 @@ module csd #(
       .b_wdata      (lane_b_wdata[1:1]),
       .b_rdata      (lane_b_rdata[1:1]),
       .energy       (energy1),
-      .energy_valid (energy1_valid),
-      .energy_code  (energy1_code),
-      .energy_final (energy1_final)
+      .energy_valid (),
+      .energy_code  (),
+      .energy_final ()
     );
   end else begin : g_one_lane
     assign energy1 = 37'd0;
