@@ -9,7 +9,7 @@ import csd_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
-LANES = 2
+LANES = 1
 CHIPS = 16
 WORST = model.burst_length(16, LANES)
 PROBE_CYCLES = 200000
@@ -509,7 +509,7 @@ def case_reset_ahb():
     case.burst(data=busy, sector=SECTOR_ALL)
     case.burst(data=busy, sector=0)
     case.burst(data=busy, sector=0)
-    case.burst(data=busy, sector=0, mf={"lead": 3000})
+    case.burst(data=busy, sector=0, mf={"lead": 7000})
     case.burst(data=busy, sector=0, mf={"pause": (200, 400)})
     case.burst(data=busy, sector=0)
     case.burst(data=busy, sector=0)

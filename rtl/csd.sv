@@ -1,6 +1,6 @@
 // Olivine-CSD blind code-set detector.
 module csd #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
