@@ -324,6 +324,11 @@ def case_random():
         mf = {"lead": int(case.rng.integers(0, 300)), "gaps": case.random_gaps(case.rng.uniform(0, 0.3), 8)}
         cm = {"lead": int(case.rng.integers(0, 300)), "gaps": case.random_gaps(case.rng.uniform(0, 0.5), 20)}
         case.burst(active, case.rng.uniform(0, 28, 16), sector, mf=mf, cm=cm, **options)
+
+    # one code with energy and the rest silent, so that D is zero
+    y, r = case.data([6], 25.0)
+    lone = [list(y[k]) if k == 6 else [(0, 0)] * model.SYMBOLS for k in range(model.CODES)]
+    case.burst(data=(lone, r), sector=SECTOR_NONE)
     return case
 
 
