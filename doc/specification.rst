@@ -379,16 +379,23 @@ Sizes
 The standard cells were planned at about 0.59 mm2: 4,800 scan flops at
 63.5 um2 and 26,000 other cells at about 11 um2. The macros take 0.84 mm2:
 four 685.5 x 219.8 um, two 702.8 x 137.0 um and one 236.8 x 191.3 um. At a
-starting utilization of 53%, the core is about 2.70 mm2, or 2,080 x 1,300 um at
-1.6:1. The flow derives the core from the synthesized area and places the
-macros by query.
+starting utilization of 53%, that plan gave a core of about 2.70 mm2, or
+2,080 x 1,300 um at 1.6:1.
+
+The first synthesis gave about 60,200 cells (7,100 flops, 0.86 mm2 before
+scan) with one lane and 74,600 cells with two. We build ``LANES = 1``, the
+count nearer the plan. Scan adds about 0.1 mm2, so the standard cells and
+macros come to about 1.8 mm2 and the core to about 3.4 mm2 at 53%, or about
+2,330 x 1,460 um at 1.6:1. The flow derives the core from the synthesized
+area and places the macros by query.
 
 Floorplan
 ~~~~~~~~~
 
 The block has one flat level, because the turnaround loop crosses every unit.
-Each residual pair sits at one end of the block with a lane between its two
-macros. The field 1 pair is at the west end (A rotated with pins east, B along
+Each residual pair sits at one end of the block. With one lane, the lane sits
+at the middle of the north edge between the two pairs. With two, each lane
+would sit between the two macros of its field. The field 1 pair is at the west end (A rotated with pins east, B along
 the north edge with pins south), and the field 2 pair mirrors it at the east
 end. The correlation macros and the threshold macro lie along the south edge
 with their pins north. The loader and the result formatter sit in the middle

@@ -325,8 +325,8 @@ def case_random():
         cm = {"lead": int(case.rng.integers(0, 300)), "gaps": case.random_gaps(case.rng.uniform(0, 0.5), 20)}
         case.burst(active, case.rng.uniform(0, 28, 16), sector, mf=mf, cm=cm, **options)
 
-    # one code with energy and the rest silent, so that D is zero
-    y, r = case.data([6], 25.0)
+    # one weak code with energy and the rest silent, so that D is zero and its statistic does not saturate
+    y, r = case.data([6], 25.0, y_level=60)
     lone = [list(y[k]) if k == 6 else [(0, 0)] * model.SYMBOLS for k in range(model.CODES)]
     case.burst(data=(lone, r), sector=SECTOR_NONE)
     return case
