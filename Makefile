@@ -9,7 +9,7 @@ CORE_UTILIZATION ?= 53
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/csd_func.sdc constraints/csd_common.tcl
 
-.PHONY: synth scan floorplan pdn global place flow-ci check-floorplan flow-force
+.PHONY: synth scan floorplan pdn global place flow-ci check-floorplan place-image flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -24,6 +24,10 @@ flow-ci: $(FLOW_BUILD)/5_1_global.odb
 
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	CORE_UTILIZATION=$(CORE_UTILIZATION) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The placement picture in runs/ comes from this target.
+place-image: $(FLOW_BUILD)/5_place.odb
+	python3 scripts/layout_image.py $(FLOW_BUILD)/5_place.def runs/csd_place.png > $(FLOW_BUILD)/logs/place_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/place_image.log; exit 1; }
 
 # The source list is kept in a file so that adding or dropping a file reruns synthesis.
 $(FLOW_BUILD)/verilog_files.txt: flow-force

@@ -1,0 +1,70 @@
+set_thread_count 8
+
+# KIT
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set platform_dir $flow_home/platforms/ihp-sg13g2
+set sram_dir $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_names {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach name $sram_names {
+  read_liberty -corner slow $sram_dir/lib/${name}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${name}_fast_1p32V_m55C.lib
+}
+
+
+# CONSTRAINTS
+# A name that matches nothing is only a warning in OpenSTA. Here it stops the stage.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|no valid objects)} $messages]
+  if {$unmatched > 0} {
+    error "constraints: $unmatched names in $file match nothing"
+  }
+}
+
+# STAGE START
+# Each stage after the floorplan opens the database of the one before it like this.
+proc open_stage {database} {
+  global platform_dir
+  read_db $database
+  read_constraints constraints/csd_func.sdc
+  source $platform_dir/setRC.tcl
+
+  # scan_en stays free in the flow, so that its tree is buffered and shift paths are timed.
+  unset_case_analysis [get_ports scan_en]
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+  # The platform's list, without sg13g2_slgcp_1, which the clock gate wrapper instantiates.
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+  # Before the tree, an ideal clock takes the slew of one buffer driving every sink, far
+  # outside the SRAM tables. A typical leaf slew stands in until the tree is built.
+  set_clock_transition 0.15 [all_clocks]
+}
+
+# SUPPLY CHECK
+proc check_supplies {} {
+  global_connect
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "supply: $unconnected supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
