@@ -8,10 +8,10 @@ likelihood-ratio statistic per code and a noise-variance estimate. It is one
 flat block, `csd`, in IHP SG13G2 at 122.88 MHz, with seven SRAM macros and an
 AHB-Lite register port on its own 100 MHz clock.
 
-![Placed design](runs/layout_place.png)
+![Placed design](runs/csd_place.png)
 
-The picture is the placed design (global and detailed placement, before the
-clock tree) of the run named in the table below.
+The picture is the placed design of flow run 11 (commit `c191ef9`), before
+the clock tree. The u_select region is outlined.
 
 The design is not signed off. It has reached placement. The clock tree,
 routing, GDS and the sign-off run in full are still to come, and the open
@@ -22,13 +22,16 @@ items are listed in `signoff/pending`.
 | target | limit | result | from |
 |---|---|---|---|
 | main clock | 122.88 MHz (8.138 ns) | constrained at 8.138 ns | `constraints/csd_func.sdc` |
-| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, commit `PLACEHOLDER` |
+| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, sign-off bench run on commit `b402ec3` |
 | iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, same commit |
 | size | about 31,000 cells (ceiling 62,000) | 60,192 cells without ABC buffers, one lane | runs/01_trial_synthesis.rst |
-| setup at the slow corner, placed | WNS no worse than -0.41 ns at placement | PLACEHOLDER | runs/ |
-| starting utilization | 53% | PLACEHOLDER | runs/ |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, control passed | `signoff run --only mutants` |
-| hold, routing, DRC, LVS, IR drop | sign-off | not run yet | |
+| setup at the slow corner, placed | WNS no worse than -0.41 ns at placement | WNS -0.216 ns, TNS -0.359 ns | flow run 11, commit `c191ef9`, runs/first_placement.rst |
+| hold at the fast corner, placed | before the clock tree | WNS -0.247 ns (not repaired yet) | flow run 11 |
+| SRAM read paths, placed | slack not negative | worst +0.185 ns | flow run 11 |
+| accept decision (u_select), placed | 0.5 ns reserve | worst path into u_select +2.191 ns | flow run 11 |
+| starting utilization | 53%, about 1.6:1 | 53%, core 2,369.9 x 1,481.2 um | flow run 11 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off mutants run on commit `b402ec3` |
+| clock tree, hold, routing, DRC, LVS, IR drop | sign-off | not run yet | `signoff/pending` |
 
 ## Layout of the repository
 
