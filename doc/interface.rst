@@ -154,7 +154,7 @@ offset      name         access  reset       fields
   ``ERROR_IE``.
 - Register accesses have no wait state. THR accesses cross to the clk domain
   and complete there, so the data phase is extended until the clk side has
-  done the access, about 8 cycles of ``hclk``.
+  done the access, 5 to 8 cycles of ``hclk`` for a write and 9 to 10 for a read.
 
 Outcomes where requests meet
 ----------------------------

@@ -222,7 +222,9 @@ R+21        first candidate read of the next pass
 ==========  =====================================================================
 
 Only the port timing is binding. The internal steps may move as long as the
-ports see the same cycles.
+ports see the same cycles. The RTL takes the accept decision at R+14 and starts
+the coefficient reads at R+16, two cycles after this table, which still
+delivers the first coefficient a cycle before the lane needs it.
 
 The iteration turnaround, from the last residual write of a pass to the first
 candidate read of the next, is therefore ``21 - 18 = 3`` cycles against the
