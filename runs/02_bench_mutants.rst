@@ -37,5 +37,5 @@ csd_lane: pivot word 6 of field 2 compared on port A        That word is fetched
 csd_loader: discard flag as the condition for mf_header     The header flag is a don't-care while a long frame is discarded, and the last beat sets it again. No port change.
 csd_select: ``sweep_valid`` stuck at 1 in candidate_end     Not analysed yet.
 csd_sram_2p512: read flag stuck at 1 for the capture enable Same as the first row.
-csd_select: accept term inverted in the order register      The nibble of pass i is then written in every cycle of that pass but the decision, and the winner is stable over the cycle before the decision, so it ends with the right code. Not proved.
+csd_select: accept term inverted in the order register      The nibble of pass i is then written in every cycle of that pass but the decision, and the winner is stable over the cycle before the decision, so it ends with the right code. The nibble of a last, rejecting pass must stay zero, and it did in every run, which we have not explained. Not proved.
 ==========================================================  ==================================================================
