@@ -9,7 +9,7 @@ CORE_UTILIZATION ?= 53
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/csd_func.sdc constraints/csd_common.tcl
 
-.PHONY: synth scan floorplan pdn global place flow-ci check-floorplan place-image flow-force
+.PHONY: synth scan floorplan pdn global place cts grt route final gds flow-ci check-floorplan place-image flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -17,6 +17,11 @@ floorplan: $(FLOW_BUILD)/3_floorplan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 global: $(FLOW_BUILD)/5_1_global.odb
 place: $(FLOW_BUILD)/5_place.odb
+cts: $(FLOW_BUILD)/6_cts.odb
+grt: $(FLOW_BUILD)/7_grt.odb
+route: $(FLOW_BUILD)/8_route.odb
+final: $(FLOW_BUILD)/9_final.odb
+gds: $(FLOW_BUILD)/9_final.gds
 
 # CI stops after global placement and scan stitching.
 flow-ci: $(FLOW_BUILD)/5_1_global.odb
@@ -45,27 +50,72 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/1_synth.v flow/setup.tcl flow/scan.tcl $
 	$(OPENROAD) flow/scan.tcl > $(FLOW_BUILD)/logs/2_scan.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/2_scan.log; exit 1; }
 	grep '^scan:' $(FLOW_BUILD)/logs/2_scan.log
 
-$(FLOW_BUILD)/3_floorplan.odb: $(FLOW_BUILD)/2_scan.odb flow/floorplan.tcl flow/pins.tcl
+$(FLOW_BUILD)/3_floorplan.odb: $(FLOW_BUILD)/2_scan.odb flow/setup.tcl flow/floorplan.tcl flow/pins.tcl
 	CORE_UTILIZATION=$(CORE_UTILIZATION) $(OPENROAD) flow/floorplan.tcl > $(FLOW_BUILD)/logs/3_floorplan.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/3_floorplan.log; exit 1; }
 	grep '^floorplan:' $(FLOW_BUILD)/logs/3_floorplan.log
 
-$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_floorplan.odb flow/pdn.tcl
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_floorplan.odb flow/setup.tcl flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl > $(FLOW_BUILD)/logs/4_pdn.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/4_pdn.log; exit 1; }
 	grep 'PSM-0040' $(FLOW_BUILD)/logs/4_pdn.log
 
-$(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl flow/capture.tcl flow/scan_chains.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/capture.tcl flow/trace.tcl flow/scan_chains.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/logs/5_1_global.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/5_1_global.log; exit 1; }
 	grep '^scan:\|^place:\|^global:' $(FLOW_BUILD)/logs/5_1_global.log
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_1_global.odb flow/place.tcl
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_1_global.odb flow/setup.tcl flow/place.tcl
 	$(OPENROAD) flow/place.tcl > $(FLOW_BUILD)/logs/5_place.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/5_place.log; exit 1; }
 	grep '^place:' $(FLOW_BUILD)/logs/5_place.log
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_place.odb flow/setup.tcl flow/cts.tcl flow/trace.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/6_cts.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_cts.log; exit 1; }
+	grep '^cts:' $(FLOW_BUILD)/logs/6_cts.log
+
+$(FLOW_BUILD)/7_grt.odb: $(FLOW_BUILD)/6_cts.odb flow/setup.tcl flow/global_route.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/logs/7_grt.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/7_grt.log; exit 1; }
+	grep '^grt:' $(FLOW_BUILD)/logs/7_grt.log
+
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_grt.odb flow/setup.tcl flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_route.log; exit 1; }
+	grep 'DRT-0199\|ANT-0002' $(FLOW_BUILD)/logs/8_route.log | tail -n 4
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/9_final.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/9_final.log; exit 1; }
+	grep '^final:' $(FLOW_BUILD)/logs/9_final.log
+
+# GDS
+# KLayout merges the cell and SRAM layouts into the routed DEF. Its technology file names
+# the LEFs relative to the DEF's folder, so it is written there.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+KLAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+$(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW_BUILD)/logs/9_gds.log 2>&1
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=csd -rd in_def=$(FLOW_BUILD)/9_final.def -rd in_files="$(KLAYOUT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/9_gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/9_gds.log; exit 1; }
+	! grep -q 'ERROR' $(FLOW_BUILD)/logs/9_gds.log
+
+# IR-DROP FEED POINTS
+# The committed signoff/csd_power.toml comes from this target. TopMetal2 pitch in um.
+TOPMETAL2_PITCH ?= 100
+power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
+	CHECK_DB=$(FLOW_BUILD)/4_pdn.odb POWER_TOML=signoff/csd_power.toml PITCH_UM=$(TOPMETAL2_PITCH) \
+	  $(OPENROAD) scripts/power_sources.tcl > $(FLOW_BUILD)/logs/power_sources.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/power_sources.log; exit 1; }
+	grep '^power:' $(FLOW_BUILD)/logs/power_sources.log
 
 # CHECKS
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck ci
+.PHONY: model-test cases bench early xcheck ci power-sources check-clocks signoff own-checks
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -83,3 +133,15 @@ xcheck:
 	scripts/xcheck.sh
 
 ci: model-test xcheck bench flow-ci early
+
+# Clock tree targets that the sign-off command does not measure, on the final database.
+check-clocks: $(FLOW_BUILD)/9_final.odb
+	CHECK_DB=$(FLOW_BUILD)/9_final.odb CHECK_SPEF=$(FLOW_BUILD)/9_final.spef $(OPENROAD) scripts/check_clocks.tcl > $(FLOW_BUILD)/logs/check_clocks.log 2>&1; \
+	  status=$$?; grep '^clocks:' $(FLOW_BUILD)/logs/check_clocks.log; exit $$status
+
+own-checks: xcheck check-floorplan check-clocks
+
+# The full sign-off: every stage to GDS, the command in both modes, then our own checks.
+signoff: $(FLOW_BUILD)/9_final.gds
+	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd
+	$(MAKE) own-checks

@@ -33,9 +33,50 @@ foreach inst [$block getInsts] {
 puts "scan: $scan_flops scan flops"
 
 # TIE CELLS
-# Every flop has a reset pin, so each one without a reset takes a tie cell. They are
-# split here, ahead of the floorplan, so that the core is sized with them.
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+# Synthesis leaves one tie cell for each constant, with thousands of pins. Its pins are
+# shared out in groups of 8, the fanout limit, taken in name order so that a group stays
+# within one register.
+proc split_ties {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} {
+      continue
+    }
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getMTerm]
+        set net [$iterm getNet]
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $tie} {
+        lappend loads [list [[$iterm getInst] getName] $iterm]
+      }
+    }
+    set loads [lsort -dictionary -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set cell [odb::dbInst_create $block $master ${master_name}_$count]
+      set group_net [odb::dbNet_create $block ${master_name}_net_$count]
+      [$cell findITerm [$output getName]] connect $group_net
+      foreach load [lrange $loads $first [expr {$first + 7}]] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr count
+    }
+    # A tie that drives ports (the scan outputs until the chains are stitched) keeps them.
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $count $master_name cells"
+}
+split_ties sg13g2_tiehi
+split_ties sg13g2_tielo
 
 write_db build/csd/2_scan.odb

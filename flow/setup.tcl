@@ -29,16 +29,25 @@ proc read_constraints {file} {
   }
 }
 
+# FLOW CONSTRAINTS
+# scan_en stays free in the flow, so that its tree is buffered and the shift paths through
+# SCD are timed and get hold repair. Both sign-off modes hold it by case analysis, and in
+# shift it has a whole 40 ns cycle to settle, so paths from it are bounded by that cycle
+# here and not repaired at the functional period.
+proc read_flow_constraints {} {
+  read_constraints constraints/csd_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 40.0 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+
 # STAGE START
 # Each stage after the floorplan opens the database of the one before it like this.
 proc open_stage {database} {
   global platform_dir
   read_db $database
-  read_constraints constraints/csd_func.sdc
+  read_flow_constraints
   source $platform_dir/setRC.tcl
-
-  # scan_en stays free in the flow, so that its tree is buffered and shift paths are timed.
-  unset_case_analysis [get_ports scan_en]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
   # The platform's list, without sg13g2_slgcp_1, which the clock gate wrapper instantiates.
@@ -67,4 +76,22 @@ proc check_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# STAGE REPORTS
+# The checks and timing reports that close each stage from the clock tree on.
+proc report_stage {label report} {
+  check_supplies
+  if {![check_setup -verbose]} {
+    error "$label: check_setup found unconstrained or unclocked logic"
+  }
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
+  report_checks -path_delay min -corner slow -group_path_count 3 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_clock_skew -digits 3 >> $report
+  puts [format "%s: setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+  report_design_area
 }

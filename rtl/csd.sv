@@ -76,6 +76,7 @@ module csd #(
   csd_loader u_loader (
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .scan_en       (scan_en),
     .mf_valid      (mf_valid),
     .mf_ready      (mf_ready),
     .mf_data       (mf_data),

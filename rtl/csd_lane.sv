@@ -185,11 +185,16 @@ module csd_lane #(
     word_select <= (FIELDS*WORDS)'(1) << sweep_word;
   end
 
-  always_comb begin
-    pivot_selected = 32'd0;
-    for (int i = 0; i < FIELDS*WORDS; i++) begin
-      pivot_selected = pivot_selected | (pivot[i] & {32{word_select[i]}});
+  // Each bit is a reduction OR, which maps to a balanced tree. An accumulating loop was
+  // mapped as a 44-deep chain of AND-OR gates that missed the clock.
+  for (genvar b = 0; b < 32; b++) begin : g_pivot_bit
+    logic [FIELDS*WORDS-1:0] column;
+
+    for (genvar i = 0; i < FIELDS*WORDS; i++) begin : g_word
+      assign column[i] = pivot[i][b];
     end
+
+    assign pivot_selected[b] = |(column & word_select);
   end
 
   always_ff @(posedge data_clk) begin

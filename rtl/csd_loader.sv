@@ -2,6 +2,7 @@
 module csd_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        mf_valid,
   output logic        mf_ready,
@@ -202,11 +203,31 @@ module csd_loader (
     end
   end
 
-  // Data loads every cycle and the enable decides, to keep muxes off the input paths.
-  always_ff @(posedge clk) begin
+  // Data registers load on each accepted beat, through a gated clock instead of an enable mux.
+  logic mf_data_clk;
+  logic cm_data_clk;
+
+  csd_clock_gate u_mf_gate (
+    .clk       (clk),
+    .enable    (mf_take),
+    .scan_en   (scan_en),
+    .gated_clk (mf_data_clk)
+  );
+
+  csd_clock_gate u_cm_gate (
+    .clk       (clk),
+    .enable    (cm_take),
+    .scan_en   (scan_en),
+    .gated_clk (cm_data_clk)
+  );
+
+  always_ff @(posedge mf_data_clk) begin
     res_address <= {mf_code, mf_symbol};
     sh_res0_wdata <= mf_data[31:0];
     sh_res1_wdata <= mf_data[63:32];
+  end
+
+  always_ff @(posedge cm_data_clk) begin
     cm_write_beat <= cm_beat;
     sh_cm_wdata_a <= cm_data[31:0];
     sh_cm_wdata_b <= cm_data[63:32];

@@ -1,0 +1,146 @@
+source flow/setup.tcl
+open_stage build/csd/5_place.odb
+
+# SRAM CLOCK PINS
+# Built with the registers, the SRAMs were balanced by their own insertion delay and clocked
+# 0.7 ns after their capture registers, which the read paths cannot afford. Their clock pins
+# leave the clock net for the tree and join the register tree afterwards.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port {A B} {
+    set iterm [$inst findITerm ${port}_CLK]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {[[$iterm getNet] getName] ne "clk"} {
+      error "cts: [$inst getName]/${port}_CLK is not on clk"
+    }
+    $iterm disconnect
+    lappend sram_clocks [list $inst $port $iterm]
+  }
+}
+
+# CLOCK TREES
+# Liberty's fanout limit of 8 binds the tree as well. Leaves take at most 6 sinks everywhere,
+# so that the change order's flops can join any leaf of u_select within the limit.
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 6 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -repair_clock_nets
+
+# The tree builder can give a root more than 8 branches (hclk had 16). Such a net's sinks
+# are split by position among new buffers of at most 8 sinks each.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set count [llength $sinks]
+  if {$count <= 8} {
+    continue
+  }
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+    set buffer [odb::dbInst_create $block $buffer_master split_[$net getName]_$first]
+    set branch [odb::dbNet_create $block split_[$net getName]_$first]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: [$net getName] had $count sinks, split among $groups buffers"
+}
+
+# Each SRAM port joins the tree two buffers above the leaf of most of its capture registers,
+# about 0.2 ns ahead of them (review item R7). One buffer up was too close to registers on
+# neighbouring leaves.
+source flow/trace.tcl
+proc feeding_net {net} {
+  set driver [[$net getFirstOutput] getInst]
+  switch -glob [[$driver getMaster] getName] {
+    sg13g2_buf_* {return [[$driver findITerm A] getNet]}
+    sg13g2_slgcp_* {return [[$driver findITerm CLK] getNet]}
+  }
+  error "cts: clock net [$net getName] is driven by [[$driver getMaster] getName]"
+}
+set feeds {}
+foreach item $sram_clocks {
+  lassign $item inst port iterm
+  set leaves {}
+  foreach output [$inst getITerms] {
+    if {[string match ${port}_DOUT* [[$output getMTerm] getName]]} {
+      set capture [capture_register $output 3]
+      if {[llength $capture] > 0} {
+        dict incr leaves [[[lindex $capture 0] findITerm CLK] getNet]
+      }
+    }
+  }
+  # A write-only port shares the feed of the macro's read port.
+  if {[dict size $leaves] == 0} {
+    if {![dict exists $feeds $inst]} {
+      error "cts: [$inst getName] has no port with capture registers"
+    }
+    $iterm connect [dict get $feeds $inst]
+    puts "cts: [$inst getName]/${port}_CLK on [[dict get $feeds $inst] getName], write port"
+    continue
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set feed [feeding_net [feeding_net $leaf]]
+  $iterm connect $feed
+  dict set feeds $inst $feed
+  puts "cts: [$inst getName]/${port}_CLK on [$feed getName], two buffers above [$leaf getName]"
+}
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The port budgets count from the mean arrival of the built tree, so the constraints are
+# read again now.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+puts [format "cts: before repair, setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# TIMING REPAIR
+# Setup keeps a small margin for the router's parasitics, and hold one for the extraction.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS AND REPORTS
+estimate_parasitics -placement
+report_stage cts build/csd/reports/6_cts_timing.rpt
+
+write_db build/csd/6_cts.odb

@@ -1,0 +1,20 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage build/csd/8_route.odb
+
+# DATABASE AND NETLISTS
+# They are written before extraction, which drops the router's patches.
+global_connect
+write_db build/csd/9_final.odb
+write_def build/csd/9_final.def
+write_verilog build/csd/9_final.v
+write_verilog -include_pwr_gnd build/csd/9_final_pg.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/csd/9_final.spef
+read_spef build/csd/9_final.spef
+
+# CHECKS AND REPORTS
+report_stage final build/csd/reports/9_final_timing.rpt
