@@ -115,7 +115,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck ci power-sources check-clocks signoff own-checks
+.PHONY: model-test cases bench early xcheck ci power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -139,7 +139,20 @@ check-clocks: $(FLOW_BUILD)/9_final.odb
 	CHECK_DB=$(FLOW_BUILD)/9_final.odb CHECK_SPEF=$(FLOW_BUILD)/9_final.spef $(OPENROAD) scripts/check_clocks.tcl > $(FLOW_BUILD)/logs/check_clocks.log 2>&1; \
 	  status=$$?; grep '^clocks:' $(FLOW_BUILD)/logs/check_clocks.log; exit $$status
 
-own-checks: xcheck check-floorplan check-clocks
+# Shift through every scan chain of the final netlist.
+NETLIST ?= build/csd/9_final.v
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(NETLIST)
+
+# Both runs must fail: the cut SCD in the trace, the low SCE in the simulation.
+scan-shift-selftest:
+	@mkdir -p build/scan_shift
+	$(PYTHON) scripts/scan_shift.py $(NETLIST) --break 3 > build/scan_shift/break.log 2>&1; test $$? -ne 0
+	grep '^chain 3 .*FAIL, breaks after' build/scan_shift/break.log
+	$(PYTHON) scripts/scan_shift.py $(NETLIST) --break-enable 5 > build/scan_shift/break_enable.log 2>&1; test $$? -ne 0
+	grep '^chain 5 .*FAIL, first mismatch' build/scan_shift/break_enable.log
+
+own-checks: xcheck check-floorplan check-clocks scan-shift
 
 # The full sign-off: every stage to GDS, the command in both modes, then our own checks.
 signoff: $(FLOW_BUILD)/9_final.gds

@@ -134,6 +134,9 @@ puts [format "cts: before repair, setup WNS %.3f ns, TNS %.3f ns (slow), hold WN
 # Setup keeps a small margin for the router's parasitics, and hold one for the extraction.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_buffering
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

@@ -26,7 +26,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -78,6 +78,35 @@ proc check_supplies {} {
   }
 }
 
+# REBUFFER CHAINS
+# Setup repair can string dozens of single-load buffers in series on one path and then fail
+# on it (after the first tree, 40 of them held 3.5 ns on the worst path). Every run of such
+# buffers is taken out, and the repair that follows may not buffer.
+proc remove_rebuffer_chains {} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set members [$inst getName] 1
+      dict set members [[lindex $loads 0] getName] 1
+    }
+  }
+  # An empty list would make remove_buffers strip every buffer, the clock tree too.
+  set names [dict keys $members]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "repair: [llength $names] chained buffers removed"
+}
+
 # STAGE REPORTS
 # The checks and timing reports that close each stage from the clock tree on.
 proc report_stage {label report} {
