@@ -103,6 +103,44 @@ $(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/9_gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/9_gds.log; exit 1; }
 	! grep -q 'ERROR' $(FLOW_BUILD)/logs/9_gds.log
 
+# HAND-OFF VIEWS
+# Every view and corner is an openroad session of its own with 4 threads, so run these
+# targets without -j.
+VIEWS_DB ?= $(FLOW_BUILD)/9_final.odb
+VIEWS ?= $(FLOW_BUILD)/views
+VIEW_CORNERS = slow fast typ
+VIEW_RUN = VIEW_DB=$(VIEWS_DB) VIEW_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl
+
+.PHONY: views
+views: $(FLOW_BUILD)/9_final.gds $(VIEWS)/csd.lef $(VIEWS)/csd.v $(VIEWS)/csd_func.sdc $(VIEWS)/csd_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/csd_$(corner).spef $(VIEWS)/csd_$(corner).lib)
+
+$(VIEWS)/csd.lef: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW=lef $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_lef.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_lef.log; exit 1; }
+	grep '^views:' $(FLOW_BUILD)/logs/views_lef.log
+
+$(VIEWS)/csd.v $(VIEWS)/csd_lvs.v &: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW=verilog $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_verilog.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_verilog.log; exit 1; }
+	grep '^views:' $(FLOW_BUILD)/logs/views_verilog.log
+
+$(VIEWS)/csd_%.spef: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW=spef CORNER=$* $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_spef_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_spef_$*.log; exit 1; }
+	grep '^views:' $(FLOW_BUILD)/logs/views_spef_$*.log
+
+$(VIEWS)/csd_%.lib: $(VIEWS)/csd_%.spef flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW=lib CORNER=$* $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_lib_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_lib_$*.log; exit 1; }
+	grep '^views:' $(FLOW_BUILD)/logs/views_lib_$*.log
+
+# Constraints are written at the slow corner, which picks the reference pins of the port budgets.
+$(VIEWS)/csd_%.sdc: $(VIEWS)/csd_slow.spef flow/views.tcl constraints/csd_%.sdc constraints/csd_common.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW=sdc MODE=$* CORNER=slow $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_sdc_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_sdc_$*.log; exit 1; }
+	grep '^views:' $(FLOW_BUILD)/logs/views_sdc_$*.log
+
 # IR-DROP FEED POINTS
 # The committed signoff/csd_power.toml comes from this target. TopMetal2 pitch in um.
 TOPMETAL2_PITCH ?= 100
@@ -155,6 +193,6 @@ scan-shift-selftest:
 own-checks: xcheck check-floorplan check-clocks scan-shift
 
 # The full sign-off: every stage to GDS, the command in both modes, then our own checks.
-signoff: $(FLOW_BUILD)/9_final.gds
+signoff: $(FLOW_BUILD)/9_final.gds views
 	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd
 	$(MAKE) own-checks

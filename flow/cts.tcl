@@ -37,49 +37,6 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -repair_clock_nets
 
-# The tree builder can give a root more than 8 branches (hclk had 16). Such a net's sinks
-# are split by position among new buffers of at most 8 sinks each.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $x $y $iterm]
-    }
-  }
-  set count [llength $sinks]
-  if {$count <= 8} {
-    continue
-  }
-  set groups [expr {($count + 7) / 8}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set sinks [lsort -integer -index 0 $sinks]
-  for {set first 0} {$first < $count} {incr first $size} {
-    set group [lrange $sinks $first [expr {$first + $size - 1}]]
-    set buffer [odb::dbInst_create $block $buffer_master split_[$net getName]_$first]
-    set branch [odb::dbNet_create $block split_[$net getName]_$first]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign $sink x y iterm
-      $iterm disconnect
-      $iterm connect $branch
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-  }
-  puts "cts: [$net getName] had $count sinks, split among $groups buffers"
-}
-
 # Each SRAM port joins the tree two buffers above the leaf of most of its capture registers,
 # about 0.2 ns ahead of them (review item R7). One buffer up was too close to registers on
 # neighbouring leaves.
@@ -119,6 +76,74 @@ foreach item $sram_clocks {
   dict set feeds $inst $feed
   puts "cts: [$inst getName]/${port}_CLK on [$feed getName], two buffers above [$leaf getName]"
 }
+# CLOCK NET FANOUT
+# Sinks of a clock net move, sorted by position, behind new buffers of at most size sinks.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc split_sinks {net sinks size} {
+  global block buffer_master
+  set placed {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $x $y $iterm]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [llength $placed]
+  set groups [expr {($count + $size - 1) / $size}]
+  set group_size [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $group_size} {
+    set name split_[$net getName]_$first
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set group [lrange $placed $first [expr {$first + $group_size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: [$net getName], $count sinks behind $groups new buffers"
+}
+
+# The tree builder can give a root more than 8 branches (hclk had 16 in one run), and it
+# hangs some registers straight on branch nets of 7 or 8 loads. Every net keeps within the
+# fanout limit of 8, and where a net clocks u_select its registers move behind leaves of at
+# most 6, so that the change order's flops can join any u_select leaf.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set registers {}
+  set select 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend sinks $iterm
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+      if {[string match u_select/* [$inst getName]]} {
+        set select 1
+      }
+    }
+  }
+  if {[llength $sinks] > 8} {
+    split_sinks $net $sinks 8
+  } elseif {$select && [llength $sinks] > 6} {
+    split_sinks $net $registers 6
+  }
+}
+
 detailed_placement
 
 # PROPAGATED CLOCKS

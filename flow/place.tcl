@@ -1,6 +1,11 @@
 source flow/setup.tcl
 open_stage build/csd/5_1_global.odb
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside the pin, so that the chip sees one
+# cell's load and drive at each port.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL AND TIMING REPAIR
 estimate_parasitics -placement
 repair_design
