@@ -53,5 +53,9 @@ Power
   over the block.
 - The static IR-drop budget of the block is taken as 3% of the supply on each
   rail with the chip feeding every crossing of its TopMetal2 straps with the
-  block's TopMetal1 straps. The assumed TopMetal2 pitch is stated with the
-  grid run in the runs records.
+  block's TopMetal1 straps. We assume TopMetal2 straps running east to west
+  at a pitch of 100 um for each rail, VDD at 25 um and VSS at 75 um from the
+  die's south edge and every 100 um above. That gives 467 feed points on each
+  rail (``signoff/csd_power.toml``, written by ``make power-sources``). A
+  sparser chip grid raises the block's share of the drop.
+- The block's TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um.

@@ -434,3 +434,21 @@ outcome registers keep at least 0.5 ns of setup slack, and the clock leaves of
 ``u_select`` carry at most 6 sinks, so that new flops can join them within the
 fanout limit of 8. The selection controller keeps its own hierarchy and lies in
 a region of lower density.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The last
+changes before the freeze came from the first full pass through the flow:
+
+- The loader's data registers load through two clock gates on an accepted
+  beat, as the clock gating plan asks, in place of loading every cycle.
+- The lane's pivot word read is a reduction OR for each bit. The earlier loop
+  was mapped as a 44-deep AND-OR chain and missed the clock by 0.37 ns after
+  the clock tree.
+
+Every later RTL change needs a reason from a report, a review or a failing
+test, and is listed here with it.
+
+At 53% starting utilization the frozen RTL gives a core of 2,337.12 x
+1,459.08 um (1.60:1) at (10.08, 11.34) in a die of 2,357.28 x 1,481.76 um.
