@@ -96,23 +96,56 @@ foreach corner {slow} {
 }
 
 # PORT REGISTERS
-# Insertion delay and spread of the registers behind each stream and bus port group.
-set groups {
-  mf_in {mf_valid mf_data[*] mf_last}
-  cm_in {cm_valid cm_data[*] cm_last}
-  res_in {res_ready}
-  ahb_in {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
-}
-foreach {name ports} $groups {
-  set arrivals {}
-  set paths [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  foreach path $paths {
-    set inst [get_property [get_property $path endpoint] instance]
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {[llength $clock_pin] == 1} {
-      lappend arrivals [get_property $clock_pin arrival_max_rise]
+# The registers that an input port group reaches through at most depth combinational cells.
+proc port_registers {patterns depth} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend front [$bterm getNet]
+      }
     }
   }
+  set registers {}
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_sdf* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers $inst 1
+          }
+        } elseif {![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [dict keys $registers]
+}
+
+# Insertion delay and spread of the registers behind each stream and bus port group.
+set groups {
+  mf_in {mf_valid mf_data* mf_last}
+  cm_in {cm_valid cm_data* cm_last}
+  res_in {res_ready}
+  ahb_in {hsel haddr* htrans* hwrite hsize* hwdata* hready}
+}
+foreach {name ports} $groups {
+  set arrivals [lmap flop [port_registers $ports 6] {
+    get_property [get_pins [$flop getName]/CLK] arrival_max_rise
+  }]
   set count [llength $arrivals]
   if {$count == 0} {
     check "port registers $name" 0 "(none found)"
