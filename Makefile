@@ -162,7 +162,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	signoff run signoff/csd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run signoff/csd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 early: $(FLOW_BUILD)/5_1_global.odb
 	signoff run signoff/csd.toml --early $(FLOW_BUILD)/5_1_global.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

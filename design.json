@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=reset_clk",
       "+test=thr_cfg",
-      "+test=reset_ahb"
+      "+test=reset_ahb",
+      "+test=pass_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -415,6 +415,12 @@ def case_framing():
     case.send("cm", cm)
     case.burst([14], 20.0, 10)
     case.burst([], 0.0, 11)
+
+    # stray mf frames at each distance of one bit, which a stuck bit of the compare would pair
+    for distance in (2, 4, 8, 16, 32, 64):
+        mf, _ = frames((case.number - distance) % 256)
+        case.send("mf", mf)
+        case.burst([], 0.0, 12)
     return case
 
 
@@ -530,8 +536,42 @@ def case_reset_ahb():
     return case
 
 
+def last_read(pass_index):
+    """Cycle of the last candidate read of a pass, counted from T0."""
+    return model.first_result_offset(pass_index + 1, LANES) - 48
+
+
+def case_pass_end():
+    """A burst cut by rst_n in the last read of a pass, then bursts that stop at set sizes 10 to 14."""
+    case = Case("pass_end", 111)
+    sizes = range(10, 15)
+    for sector, size in enumerate(sizes, start=20):
+        set_sector(case.thresholds, sector, [0] * size + [0xFFFF] * (16 - size))
+
+    # the cut burst, and one whose frames are in the shadow buffer when rst_n comes
+    case.burst(range(16), case.rng.uniform(15, 25, 16), SECTOR_ALL)
+    case.burst([3], 20.0, 2)
+    case.triggers.append(("swap", 0, last_read(1), ("reset", 5)))
+
+    for sector, size in enumerate(sizes, start=20):
+        case.burst(range(16), case.rng.uniform(12, 26, 16), sector)
+
+    # every burst must end by a rejected pass whose strongest code is not 0, so that a
+    # wrong write of that pass's order nibble shows in the record
+    def check(result):
+        accepted = [len(b["detection"]["accepted"]) for b in result.bursts]
+        if len(result.swaps) != len(sizes) + 1 or accepted != list(sizes):
+            raise ValueError(f"pass_end: {len(result.swaps)} swaps, accepted {accepted}")
+        for burst in result.bursts:
+            last = burst["detection"]["passes"][-1]
+            if last["accept"] or last["strongest"] == 0:
+                raise ValueError(f"pass_end: last pass accepts or rejects code 0 at T0 {burst['t0']}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_worst, case_none, case_random, case_short_burst, case_framing, case_backpressure,
-         case_reset_clk, case_thr_cfg, case_reset_ahb]
+         case_reset_clk, case_thr_cfg, case_reset_ahb, case_pass_end]
 
 
 def main():

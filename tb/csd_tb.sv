@@ -385,6 +385,8 @@ module csd_tb;
 
   // RESETS
   task automatic hreset_begin();
+    bit was_high;
+    was_high = hresetn;
     hresetn = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
@@ -392,6 +394,17 @@ module csd_tb;
     hreset_release_time = 1.0e12;
     ctrl_mirror = 2'b00;
     cfg_mirror = 5'd16;
+
+    // irq must fall with the asynchronous assertion, not at the next hclk edge. At power-up
+    // hresetn has no falling edge, so the flops clear only at the first hclk edge.
+    if (was_high) begin
+      fork
+        begin
+          #0.5;
+          if (irq) fail("irq high with hresetn low");
+        end
+      join_none
+    end
   endtask
 
   // Called at a falling hclk edge. The caller may start an access in the same cycle.
@@ -466,16 +479,22 @@ module csd_tb;
     rst_n = next;
   endtask
 
+  // test_mode bypasses the two stages of the rst_n synchronizer
+  function automatic int ready_delay();
+    return test_mode ? 1 : 3;
+  endfunction
+
   task automatic check_reset_outputs();
     if (!rst_n) begin
       reset_phase = -1;
       if (cycle > 2 && (mf_ready || cm_ready || res_valid)) fail($sformatf("ready or res_valid high with rst_n low (cycle %0d)", cycle - traffic_base));
     end else begin
       if (reset_phase < 1000) reset_phase++;
-      if (reset_phase <= 2 && (mf_ready || cm_ready || res_valid))
-        fail($sformatf("ready or res_valid high %0d cycles after rst_n rose", reset_phase));
-      if (reset_phase == 3 && !(mf_ready && cm_ready))
-        fail($sformatf("readies not high 3 cycles after rst_n rose (cycle %0d)", cycle - traffic_base));
+      if (reset_phase <= 2 && res_valid) fail($sformatf("res_valid high %0d cycles after rst_n rose", reset_phase));
+      if (reset_phase < ready_delay() && (mf_ready || cm_ready))
+        fail($sformatf("ready high %0d cycles after rst_n rose", reset_phase));
+      if (reset_phase == ready_delay() && !(mf_ready && cm_ready))
+        fail($sformatf("readies not high %0d cycles after rst_n rose (cycle %0d)", ready_delay(), cycle - traffic_base));
     end
   endtask
 
@@ -1157,6 +1176,16 @@ module csd_tb;
       if (value[3:0] != 4'b0010) fail($sformatf("STATUS 0x%08h after a short mf frame", value));
       if (irq !== ctrl_mirror[1]) fail($sformatf("irq %0b with MF_FRAME_ERR set and CTRL %0b", irq, ctrl_mirror));
     end
+
+    // hresetn while irq is high
+    hreset_pulse();
+    write_ok(ADDR_CTRL, 32'h3);
+    ctrl_mirror = 2'b11;
+    write_ok(ADDR_CFG, 32'h5);
+    cfg_mirror = 5'd5;
+    settle();
+    read_status(value);
+    if (value[3:0] != 0 || irq) fail($sformatf("STATUS 0x%08h and irq %0b after hresetn", value, irq));
     clear_status(4'b0010);
     settle();
     read_status(value);
@@ -1239,6 +1268,42 @@ module csd_tb;
     settle();
     read_status(value);
 
+    // RST_N DURING THE THRESHOLD COPY
+    // With L the cycle of the last input beat, the copy reads in L + 3 to L + 18, and rst_n
+    // falls in L + 5. The cut copy must leave the port to AHB, so the accesses below complete.
+    send_zero_burst();
+    wait (stream_index[0] == stream_count[0] && stream_index[1] == stream_count[1]);
+    repeat (4) @(clk_fell);
+    clk_reset_pulse();
+    loose_headers.delete(records_done);
+    @(hclk_fell);
+    wait_clk_ready();
+    thr_model[510] = ~thr_model[510];
+    write_ok(ADDR_THR + 12'(4 * 510), {16'd0, thr_model[510]});
+    expect_read(ADDR_THR + 12'(4 * 510), {16'd0, thr_model[510]}, "THR word 510 after a cut copy");
+    burst_and_wait();
+
+    // RST_N IN TEST MODE
+    // test_mode changes only while rst_n and the synchronizer outputs are all high, so the
+    // reset mux never glitches. THR accesses and the DONE of a burst must still cross while it is high.
+    clear_status(4'b0001);
+    settle();
+    read_bursts_count(bursts_before);
+    test_mode = 1'b1;
+    clk_reset_pulse();
+    @(hclk_fell);
+    wait_clk_ready();
+    thr_model[511] = ~thr_model[511];
+    write_ok(ADDR_THR + 12'(4 * 511), {16'd0, thr_model[511]});
+    expect_read(ADDR_THR + 12'(4 * 511), {16'd0, thr_model[511]}, "THR word 511 written in test mode");
+    burst_and_wait();
+    settle();
+    read_status(value);
+    if (!value[0]) fail("no DONE after a burst in test mode");
+    read_bursts_count(value);
+    if (value != bursts_before + 1) fail($sformatf("BURSTS %0d after a burst in test mode, %0d before", value, bursts_before));
+    test_mode = 1'b0;
+
     // FINAL CHECKS
     expect_read(ADDR_CFG, {27'd0, cfg_mirror}, "CFG at the end of the run");
     check_table("table at the end of the run");
@@ -1254,7 +1319,7 @@ module csd_tb;
 
   // REVIEW FINDINGS BY RUN
   //   R1   turnaround: worst and workload, from bursts one pass apart (FIGURE turnaround_cycles)
-  //   R2   LANES = 1: no run, the design keeps its default and params.hex gives the lane count
+  //   R2   LANES = 1: every run, the design's default, with the lane count from params.hex; LANES = 2 has no run
   //   R3   reset during a THR crossing: ahb, each domain alone in every cycle of a write and a read
   //   R4   access right after hresetn: every run (CFG at power-up), reset_ahb (CTRL after each pulse), ahb
   //   R5   false events after a one-domain reset: ahb (odd and even counts), reset_clk and reset_ahb polls
@@ -1266,6 +1331,8 @@ module csd_tb;
   //   sector index from the mf header: every result record, most varied in random and workload
   //   pairing after framing errors and mid-frame resets: framing and reset_clk
   //   threshold table through both resets: reset_clk, reset_ahb and ahb (full read-back)
+  //   order nibbles of set sizes 10 to 14, rst_n in the last read of a pass: pass_end
+  //   rst_n release in test mode: ahb
 
   // MAIN
   real watchdog_ns;

@@ -96,6 +96,35 @@ def test_stall_and_reset_timing():
     assert result.bursts == []
 
 
+def test_cases_end_at_every_set_size():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+    sizes = set()
+    for name in sorted(os.listdir(folder)):
+        path = os.path.join(folder, name, "exp_res.hex")
+        if not os.path.isfile(path):
+            continue
+        with open(path) as handle:
+            lines = [line for line in handle.read().split() if len(line) == 25]
+
+        # a record cut by rst_n leaves beats without a last, so each record is the ten beats up to a last
+        records = []
+        beats = []
+        for line in lines:
+            beats.append(int(line[9:], 16))
+            if int(line[8], 16) & 1:
+                records.append(beats[-model.RESULT_BEATS:])
+                beats = []
+        for record in records:
+            mask = record[0] & 0xFFFF
+            order = record[1]
+            count = bin(mask).count("1")
+            codes = [(order >> (4 * i)) & 0xF for i in range(16)]
+            assert sum(1 << code for code in codes[:count]) == mask
+            assert not any(codes[count:])
+            sizes.add(count)
+    assert sizes == set(range(17))
+
+
 if __name__ == "__main__":
     passed = failed = 0
     for name, test in sorted(globals().items()):
