@@ -39,8 +39,9 @@ bench runs are named by their plusarg.
        data, and the clk side wrote zero to thr[0][0].
      - high
      - Four-phase handshakes, with resets only on request and acknowledge.
-     - ``+test=reset_ahb`` and ``+test=reset_clk``: each reset in each cycle
-       of a THR write and read, then a read-back of the whole table.
+     - ``+test=ahb``: each reset alone in each cycle of a THR write and read,
+       then a read-back of the whole table, which ``reset_clk`` and
+       ``reset_ahb`` repeat after their pulses.
    * - R4
      - A reset synchronizer in the hclk domain lost the first AHB access after
        hresetn.
@@ -52,8 +53,8 @@ bench runs are named by their plusarg.
        that followed an odd number of events.
      - high
      - Events cross on four-phase handshakes whose reset state is idle.
-     - ``+test=reset_clk`` and ``+test=reset_ahb``: resets after odd and even
-       event counts, checking irq and STATUS.
+     - ``+test=ahb``: resets after odd and even event counts, checking irq
+       and STATUS; ``reset_clk`` and ``reset_ahb`` poll them too.
    * - R6
      - After a clk-only reset the engine ran on reset configuration while the
        registers read back the programmed values.
@@ -66,8 +67,9 @@ bench runs are named by their plusarg.
      - medium
      - Capture registers at the pins, and each macro clock pin as a skew
        target of the clock tree.
-     - Placed and routed timing of every DOUT path at the slow corner, per
-       macro, in the run records.
+     - ``make check-clocks`` on the final database (every SRAM port clocked
+       ahead of its capture registers), and the DOUT paths in the sign-off
+       timing; ``runs/clock_tree.rst``.
    * - R8
      - The slack reserve for the planned dominance rule was smaller than its
        compare.
@@ -75,7 +77,8 @@ bench runs are named by their plusarg.
      - Both outcomes of the dominance test are formed ahead, so the accept
        cycle gains one gate. The accept path keeps 0.5 ns and the u_select
        leaves carry at most 6 sinks.
-     - Accept-path slack and u_select leaf fanout in the run records.
+     - ``make check-clocks``: u_select leaves of at most 6 sinks and 0.5 ns of
+       setup slack into u_select; ``runs/clock_tree.rst``.
    * - R9
      - Both samples of a beat went through one shadow port, so loading took 704
        cycles and a short burst waited on it.
