@@ -9,7 +9,7 @@ CORE_UTILIZATION ?= 53
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/csd_func.sdc constraints/csd_common.tcl
 
-.PHONY: synth scan floorplan pdn global place cts grt route final gds flow-ci check-floorplan place-image flow-force
+.PHONY: synth scan floorplan pdn global place cts grt route final gds flow-ci check-floorplan place-image route-image flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -30,9 +30,12 @@ flow-ci: $(FLOW_BUILD)/5_1_global.odb
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	CORE_UTILIZATION=$(CORE_UTILIZATION) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The placement picture in runs/ comes from this target.
+# The pictures in runs/ come from these targets.
 place-image: $(FLOW_BUILD)/5_place.odb
 	python3 scripts/layout_image.py $(FLOW_BUILD)/5_place.def runs/csd_place.png > $(FLOW_BUILD)/logs/place_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/place_image.log; exit 1; }
+
+route-image: $(FLOW_BUILD)/9_final.gds
+	$(PYTHON_EXE) scripts/gds_image.py $(FLOW_BUILD)/9_final.gds runs/csd_route.png
 
 # The source list is kept in a file so that adding or dropping a file reruns synthesis.
 $(FLOW_BUILD)/verilog_files.txt: flow-force
@@ -78,7 +81,17 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_grt.odb flow/setup.tcl flow/detail_ro
 	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_route.log; exit 1; }
 	grep 'DRT-0199\|ANT-0002' $(FLOW_BUILD)/logs/8_route.log | tail -n 4
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
+# ECO
+# The last timing misses are repaired on the routed database with its extracted parasitics.
+$(FLOW_BUILD)/8_route_slow.spef $(FLOW_BUILD)/8_route_fast.spef &: $(FLOW_BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
+	$(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/8_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_extract.log; exit 1; }
+	grep '^extract:' $(FLOW_BUILD)/logs/8_extract.log
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
+	grep '^eco:' $(FLOW_BUILD)/logs/8_eco.log
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/9_final.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/9_final.log; exit 1; }
 	grep '^final:' $(FLOW_BUILD)/logs/9_final.log
 

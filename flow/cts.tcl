@@ -93,7 +93,7 @@ proc split_sinks {net sinks size} {
   for {set first 0} {$first < $count} {incr first $group_size} {
     set name split_[$net getName]_$first
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch

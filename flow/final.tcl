@@ -1,6 +1,19 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage build/csd/8_route.odb
+open_stage build/csd/8_eco.odb
+
+# NET NAMES
+# A net may not share its name with an instance in a Verilog netlist. Run 14's tree named its
+# split nets like their buffers, which the clock tree stage no longer does.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed"
 
 # DATABASE AND NETLISTS
 # They are written before extraction, which drops the router's patches.

@@ -1,9 +1,12 @@
-Flow runs through placement
-===========================
+Flow runs
+=========
 
-Each row is one run of our flow. Slacks are at placement with ideal clocks:
-setup at slow, hold at fast. Overflow and DRC belong to routing and are not
-reached yet. Records of the runs that changed the flow are beside this file.
+Each row is one run of our flow. Slacks are setup at the slow corner and hold
+at the fast corner, at the last stage reached: ideal clocks at placement,
+placement parasitics after the clock tree, global-route parasitics at global
+route and extracted parasitics after detailed routing. Overflow is the global
+router's and DRC the detailed router's count. Records of the runs that changed
+the flow are beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +17,8 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - WNS (ns)
      - TNS (ns)
      - Hold (ns)
+     - Overflow
+     - DRC
      - Cell area (um2)
      - Record
    * - 1
@@ -22,6 +27,8 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -2.104
      - -98.40
      - -0.055
+     -
+     -
      - 201,121
      - capture flops free, read -0.635 (``sram_capture.rst``)
    * - 2
@@ -30,15 +37,19 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -2.669
      - -127.45
      - -0.103
+     -
+     -
      - 197,842
      - capture flops held, read +0.650
    * - 3
      - LANES = 2
      - detailed placement failed
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - two capture flops outside any row (DPL-0004), 15 min of synthesis
        (``synthesis_time.rst``)
    * - 4
@@ -47,23 +58,29 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -14.194
      - -8,788.9
      - -0.194
+     -
+     -
      - 1,284,432
      - ideal clock slew (``ideal_clock_slew.rst``)
    * - 5
      - LANES = 2
      - repair stopped by hand
      - -0.477
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - full TNS repair ran past 10 minutes
    * - 6
      - LANES = 2
      - global placement failed
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - halo blockages (``halo_blockages.rst``)
    * - 7
      - LANES = 2
@@ -71,6 +88,8 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -7.436
      - -15.228
      - -0.194
+     -
+     -
      - 1,328,511
      - scan_en unbuffered (``scan_enable_tree.rst``)
    * - 8
@@ -79,6 +98,8 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -0.247
      - -3.539
      - -0.217
+     -
+     -
      - 1,342,190
      - turned macros' reads -0.233
    * - 9
@@ -87,15 +108,19 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -0.247
      - -0.278
      - -0.217
+     -
+     -
      - 1,341,680
      - read-enable gates moved onto their flops
    * - 10
      - LANES = 1
      - global placement failed
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - check_setup: 32 flops left out of the chains (``floorplan_check.rst``)
    * - 11
      - LANES = 1
@@ -103,5 +128,37 @@ reached yet. Records of the runs that changed the flow are beside this file.
      - -0.216
      - -0.359
      - -0.247
+     -
+     -
      - 1,125,247
      - ``first_placement.rst``
+   * - 12
+     - LANES = 1, loader clock gates
+     - clock tree
+     - -0.372
+     - -13.016
+     - +0.067
+     -
+     -
+     -
+     - SRAM clocks 0.7 ns late, pivot read chain (``clock_tree.rst``)
+   * - 13
+     - pivot read balanced, ties shared
+     - global route, stopped
+     - -0.611
+     - -99.684
+     - -0.089
+     - 0
+     -
+     -
+     - tree +0.028 after buffer chains removed; stopped for port buffers
+   * - 14
+     - port buffers, u_select leaves
+     - see ``routing.rst``
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -

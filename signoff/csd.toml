@@ -9,7 +9,7 @@ stage = "9_final"
 [files]
 synth = "build/csd/1_synth.v"
 odb = "build/csd/$stage.odb"
-gds = "build/csd/9_final.gds"
+gds = "build/csd/$stage.gds"
 
 # MODES
 [[mode]]
