@@ -59,6 +59,15 @@ foreach net [dict values $nets] {
 puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc build/csd/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Rerouted nets can break the antenna rule again (12 nets in run 14, which had no such round).
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_placement
+  detailed_route -output_drc build/csd/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
 check_antennas -report_file build/csd/reports/8_eco_antennas.rpt
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"

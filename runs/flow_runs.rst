@@ -154,11 +154,11 @@ the flow are beside this file.
      - tree +0.028 after buffer chains removed; stopped for port buffers
    * - 14
      - port buffers, u_select leaves
-     - see ``routing.rst``
-     -
-     -
-     -
+     - GDS after the timing ECO
+     - -0.365
+     - -1.807
+     - +0.042
+     - 0
      - 0
      -
-     -
-     -
+     - ``routing.rst``, ``signoff_run14.rst`` (sign-off figures)

@@ -8,30 +8,47 @@ likelihood-ratio statistic per code and a noise-variance estimate. It is one
 flat block, `csd`, in IHP SG13G2 at 122.88 MHz, with seven SRAM macros and an
 AHB-Lite register port on its own 100 MHz clock.
 
-![Placed design](runs/csd_place.png)
+![Routed design](runs/csd_route.png)
 
-The picture is the placed design of flow run 11 (commit `c191ef9`), before
-the clock tree. The u_select region is outlined.
+The picture is the routed GDS of flow run 14 after its timing ECO (flow of
+commit `7cc84b0`), drawn with Metal1 to TopMetal1. The seven SRAMs line the
+core's edges with their pins toward the logic.
 
-The design is not signed off. It has reached placement. The clock tree,
-routing, GDS and the sign-off run in full are still to come, and the open
-items are listed in `signoff/pending`.
+The RTL is frozen at its state of commit `14d8a86`, the last RTL change. Every
+later RTL change needs a reason from a report, a review or a failing test, and
+is listed in the specification's RTL freeze section with it. At 53% starting utilization the
+core is 2,337.12 x 1,459.08 um in a die of 2,357.28 x 1,481.76 um.
+
+The design is not signed off. Run 14 reached a routed, filled GDS, and the
+sign-off command has run on it in full in both modes. What it still fails is
+listed in `signoff/pending` with its figure, and the run is recorded in
+`runs/signoff_run14.rst`.
 
 ## Targets and results
 
+Figures after routing come from the full sign-off run on run 14
+(`build/signoff/csd`, flow of commit `7cc84b0`), at the slow corner with
+maximum RC for setup and at every corner for hold.
+
 | target | limit | result | from |
 |---|---|---|---|
-| main clock | 122.88 MHz (8.138 ns) | constrained at 8.138 ns | `constraints/csd_func.sdc` |
-| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, sign-off bench run on commit `b402ec3` |
-| iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, same commit |
-| size | about 31,000 cells (ceiling 62,000) | 60,192 cells without ABC buffers, one lane | runs/01_trial_synthesis.rst |
-| setup at the slow corner, placed | WNS no worse than -0.41 ns at placement | WNS -0.216 ns, TNS -0.359 ns | flow run 11, commit `c191ef9`, runs/first_placement.rst |
-| hold at the fast corner, placed | before the clock tree | WNS -0.247 ns (not repaired yet) | flow run 11 |
-| SRAM read paths, placed | slack not negative | worst +0.185 ns | flow run 11 |
-| accept decision (u_select), placed | 0.5 ns reserve | worst path into u_select +2.191 ns | flow run 11 |
-| starting utilization | 53%, about 1.6:1 | 53%, core 2,369.9 x 1,481.2 um | flow run 11 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off mutants run on commit `b402ec3` |
-| clock tree, hold, routing, DRC, LVS, IR drop | sign-off | not run yet | `signoff/pending` |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.365 ns, TNS -1.807 ns over 21 of 14,861 endpoints (func, slow) | sign-off `slack`, run 14 |
+| hold | 0 at slow, typical and fast | met in both modes at every corner, worst +0.042 ns (fast) | sign-off `slack`, run 14 |
+| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, commit `117920e` |
+| iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, commit `117920e` |
+| size | 1.5 x 62,000 synthesized cells | passes (`size`) | sign-off, run 14 |
+| starting utilization | 53%, about 1.6:1 | 53%, core 2,337.12 x 1,459.08 um (1.60:1) | `make check-floorplan`, run 14 |
+| SRAM clock ahead of capture registers (R7) | every port | every port, by 0.11 to 0.43 ns | `make check-clocks` on the tree of run 14 |
+| u_select leaves and reserve (R8) | at most 6 sinks, 0.5 ns | 6 sinks, 1.908 ns | `make check-clocks` on the tree of run 14 |
+| routing | no overflow, no DRC marker | 0 overflow, 0 router violations | runs/routing.rst |
+| antennas | none | 12 nets after the ECO reroute | sign-off `antenna`, run 14 |
+| slew | Liberty's limits | 23 pins over at slow (SRAM data and BIST pins) | sign-off `electrical`, run 14 |
+| coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off `coverage`, commit `117920e` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 | sign-off `mutants`, commit `117920e` |
+| static IR drop | 3% per rail | 0.13% on VDD, 0.19% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 14 |
+| LVS | layout matches | passes | sign-off `lvs`, run 14 |
+| DRC | no violation | not known: the decks had not finished when this landed | sign-off `drc`, run 14 |
+| scan | every chain shifts | 8 chains, 7,099 flops | `make scan-shift`, run 14 |
 
 ## Layout of the repository
 
@@ -44,7 +61,7 @@ items are listed in `signoff/pending`.
 | `tb/` | top-level testbench and the four-state X-check bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | floorplan check, X-check, layout picture |
+| `scripts/` | floorplan, clock tree and scan shift checks, X-check, IR feed points, layout pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -60,11 +77,14 @@ model tests.
 
     make ci
 
-It runs the model tests, the X-check, the sign-off command on the bench and
-its mutants (`signoff run signoff/csd.toml --only lock,design,bench,mutants`),
-the flow through global placement with the floorplan and scan check, and the
-early sign-off of the placed database. `.ci/run` installs pytest and calls it.
+It runs the model tests, the X-check, the sign-off command on the bench, its
+coverage and its mutants (`signoff run signoff/csd.toml --only
+lock,design,bench,coverage,mutants`), the flow through global placement with
+the floorplan and scan check, and the early sign-off of the placed database.
+`.ci/run` installs pytest and calls it.
 
-Other targets: `make synth`, `make place` (the flow stage by stage under
-`build/csd/`), `make bench`, `make cases` (regenerates `tests/cases/` from the
-model).
+`make signoff` builds every stage to GDS and the hand-off views, runs the
+sign-off command in full and then our own checks (`make own-checks`: X-check,
+floorplan check, clock tree check and the scan shift through every chain). It
+takes about three hours on 8 threads. Stage by stage: `make synth`, `place`,
+`cts`, `grt`, `route`, `final`, `gds`, `views`, all under `build/csd/`.
