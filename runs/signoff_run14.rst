@@ -90,3 +90,6 @@ Own checks on the same database
   the stream port registers lie within 0.198 ns of their mean insertion
   (2.98 to 3.14 ns), and u_select keeps 1.887 ns of setup slack.
 - ``make xcheck`` and ``make check-floorplan`` pass in CI.
+- ``scripts/power_sources.tcl`` wrote the 467 feed points of each rail from
+  ``4_pdn.odb`` and stopped with "has no net VDD" on ``3_floorplan.odb``,
+  which has no grid yet.
