@@ -116,3 +116,17 @@ Not run
   will be equal. The corners differ only by Liberty.
 - No timing model was compared with a chip-level run, and the shift mode has
   no model.
+
+Views of run 14
+---------------
+
+``make views`` then ran on the final database of flow run 14 (after its
+timing ECO) in 12 minutes. Every view passed its own check: the LEF reads
+back with 312 pins and 6 obstructions, ``csd.v`` links 76,882 instances
+(``csd_lvs.v`` lists all 454,409 with fill), each SPEF holds the 77,099 routed
+signal nets of the database, and each Liberty view reads back with 322 pins
+and 179 setup, 178 hold and 102 clock-to-output arcs. Inside the block the
+sessions read setup -0.135 ns (slow), +1.801 ns (typical) and +2.202 ns
+(fast), and hold +0.124, +0.096 and +0.040 ns. The SPEF files come from the
+platform's nominal rules in every corner, so they are not sign-off's max and
+min RC views.
