@@ -71,7 +71,8 @@ The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off, together with OpenROAD, OpenROAD-flow-scripts with the
 ihp-sg13g2 platform, Yosys with the slang front end, Verilator, Icarus Verilog
 and the IHP SG13G2 PDK under `$PDK_ROOT`. Python 3.11 with pytest runs the
-model tests.
+model tests. The scan shift check needs Icarus Verilog 13 or later first in
+`PATH`, and KLayout's Python module (`$PYTHON_EXE`) draws the layout picture.
 
 ## Test command
 
