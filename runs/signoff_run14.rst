@@ -64,10 +64,12 @@ Misses
   their cones are not paired. ``equiv`` (final netlist against the
   synthesized one) and ``gatesim`` (the bench on both netlists, from random
   starts) pass.
-- ``drc``: the kit's decks run as seven KLayout jobs on a 100 MB GDS. They had
-  run for more than 40 minutes without a result when this record was written,
-  and an earlier run on the database before the ECO was stopped after 60
-  minutes, so the DRC verdict of run 14 is not known.
+- ``drc``: the kit's decks run as separate KLayout jobs on a 100 MB GDS. After
+  50 minutes the ``front``, ``wells``, ``extra1`` and ``extra2`` decks had
+  finished with 0 markers, while ``extra0``, ``extra4``, ``extra5`` and
+  ``back`` were still running and ``extra3`` had not started. An earlier run
+  on the database before the ECO was stopped after 60 minutes. The DRC
+  verdict of run 14 is therefore not known.
 
 What passes
 -----------
