@@ -65,3 +65,9 @@ max = 6600
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 9
+
+# OUTLINE
+# 53% starting utilization at 1.6:1, from the frozen RTL: die 2,357.28 x 1,481.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 3493000
