@@ -283,23 +283,22 @@ module csd_corr (
 
   // COEFFICIENT STAGE 2
   // a = sat18(rnd(G[j][k] * m_k, b_k + 1))
+  // The saturation is decided on the shifted product, ahead of the rounding adder:
+  // (s + 1) >>> 1 exceeds 131071 exactly when s >= 262143, and falls below -131072
+  // exactly when s < -262145. Only bits 18:1 of the rounded sum are then used.
   logic signed [32:0] shifted_re;
   logic signed [32:0] shifted_im;
-  logic signed [32:0] half_coef_re;
-  logic signed [32:0] half_coef_im;
-  logic signed [32:0] full_coef_re;
-  logic signed [32:0] full_coef_im;
+  logic        [18:0] half_coef_re;
+  logic        [18:0] half_coef_im;
   logic        [17:0] coef_re;
   logic        [17:0] coef_im;
 
   assign shifted_re   = scaled_re >>> pivot_length;
   assign shifted_im   = scaled_im >>> pivot_length;
-  assign half_coef_re = shifted_re + 33'sd1;
-  assign half_coef_im = shifted_im + 33'sd1;
-  assign full_coef_re = half_coef_re >>> 1;
-  assign full_coef_im = half_coef_im >>> 1;
-  assign coef_re      = (full_coef_re > 33'sd131071) ? 18'h1ffff : (full_coef_re < -33'sd131072) ? 18'h20000 : full_coef_re[17:0];
-  assign coef_im      = (full_coef_im > 33'sd131071) ? 18'h1ffff : (full_coef_im < -33'sd131072) ? 18'h20000 : full_coef_im[17:0];
+  assign half_coef_re = shifted_re[18:0] + 19'd1;
+  assign half_coef_im = shifted_im[18:0] + 19'd1;
+  assign coef_re      = (shifted_re >= 33'sd262143) ? 18'h1ffff : (shifted_re < -33'sd262145) ? 18'h20000 : half_coef_re[18:1];
+  assign coef_im      = (shifted_im >= 33'sd262143) ? 18'h1ffff : (shifted_im < -33'sd262145) ? 18'h20000 : half_coef_im[18:1];
 
   // SCHUR OPERANDS
   // Column results enter here one cycle after the stage 1 registers, entries straight from the read.
