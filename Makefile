@@ -9,7 +9,7 @@ CORE_UTILIZATION ?= 53
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/csd_func.sdc constraints/csd_common.tcl
 
-.PHONY: synth scan floorplan pdn global place cts grt route final gds flow-ci check-floorplan place-image route-image flow-force
+.PHONY: synth scan floorplan pdn global place cts grt route final gds flow-ci check-floorplan place-image route-image pin-table flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -30,12 +30,18 @@ flow-ci: $(FLOW_BUILD)/5_1_global.odb
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	CORE_UTILIZATION=$(CORE_UTILIZATION) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The pictures in runs/ come from these targets.
-place-image: $(FLOW_BUILD)/5_place.odb
-	python3 scripts/layout_image.py $(FLOW_BUILD)/5_place.def runs/csd_place.png > $(FLOW_BUILD)/logs/place_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/place_image.log; exit 1; }
+# The pictures in runs/ and the pin table in doc/ come from these targets.
+place-image: $(FLOW_BUILD)/5_place.odb scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/5_place.def runs/csd_place.png > $(FLOW_BUILD)/logs/place_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/place_image.log; exit 1; }
+	grep '^image:' $(FLOW_BUILD)/logs/place_image.log
 
-route-image: $(FLOW_BUILD)/9_final.gds
-	$(PYTHON_EXE) scripts/gds_image.py $(FLOW_BUILD)/9_final.gds runs/csd_route.png
+route-image: $(FLOW_BUILD)/9_final.gds scripts/gds_image.py scripts/layout_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $(FLOW_BUILD)/9_final.gds $(FLOW_BUILD)/9_final.def runs/csd_route.png > $(FLOW_BUILD)/logs/route_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/route_image.log; exit 1; }
+	grep '^image:' $(FLOW_BUILD)/logs/route_image.log
+
+pin-table: $(FLOW_BUILD)/9_final.odb scripts/pin_table.tcl
+	CHECK_DB=$(FLOW_BUILD)/9_final.odb PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl > $(FLOW_BUILD)/logs/pin_table.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/pin_table.log; exit 1; }
+	grep '^pins:' $(FLOW_BUILD)/logs/pin_table.log
 
 # The source list is kept in a file so that adding or dropping a file reruns synthesis.
 $(FLOW_BUILD)/verilog_files.txt: flow-force
@@ -82,13 +88,20 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_grt.odb flow/setup.tcl flow/detail_ro
 	grep 'DRT-0199\|ANT-0002' $(FLOW_BUILD)/logs/8_route.log | tail -n 4
 
 # ECO
-# The last timing misses are repaired on the routed database with its extracted parasitics.
-$(FLOW_BUILD)/8_route_slow.spef $(FLOW_BUILD)/8_route_fast.spef &: $(FLOW_BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
-	$(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/8_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_extract.log; exit 1; }
-	grep '^extract:' $(FLOW_BUILD)/logs/8_extract.log
+# The last timing misses are repaired on the routed database with its extracted parasitics,
+# in two rounds: the second one sees the wires that the first one routed again.
+$(FLOW_BUILD)/%_slow.spef $(FLOW_BUILD)/%_fast.spef &: $(FLOW_BUILD)/%.odb flow/setup.tcl flow/extract.tcl
+	EXTRACT_DB=$* $(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/$*_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$*_extract.log; exit 1; }
+	grep '^extract:' $(FLOW_BUILD)/logs/$*_extract.log
 
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRAINTS)
-	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
+.SECONDARY: $(foreach stage,8_route 8_eco1,$(FLOW_BUILD)/$(stage)_slow.spef $(FLOW_BUILD)/$(stage)_fast.spef)
+
+$(FLOW_BUILD)/8_eco1.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRAINTS)
+	ECO_IN=8_route ECO_OUT=8_eco1 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco1.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco1.log; exit 1; }
+	grep '^eco:' $(FLOW_BUILD)/logs/8_eco1.log
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco1_slow.spef flow/eco.tcl $(CONSTRAINTS)
+	ECO_IN=8_eco1 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco.log
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
@@ -166,7 +179,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck ci power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest
+.PHONY: model-test cases bench early xcheck prove ci power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -183,7 +196,16 @@ early: $(FLOW_BUILD)/5_1_global.odb
 xcheck:
 	scripts/xcheck.sh
 
-ci: model-test xcheck bench flow-ci early
+# The coefficient saturation of the correlation unit before and after its frozen-RTL change.
+# The proof must hold for every product that stage 1 can form, and fail once the proof is
+# widened to 33-bit values that no product reaches.
+prove:
+	@mkdir -p build
+	yosys -q -s tests/formal/coef_saturation.ys > build/prove.log 2>&1 || { cat build/prove.log; exit 1; }
+	! yosys -q -s tests/formal/coef_saturation_overflow.ys > build/prove_overflow.log 2>&1
+	@echo "prove: coefficient saturation equal on every product, and the widened proof fails"
+
+ci: model-test prove xcheck bench flow-ci early
 
 # Clock tree targets that the sign-off command does not measure, on the final database.
 check-clocks: $(FLOW_BUILD)/9_final.odb

@@ -152,17 +152,122 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder hangs each clock gate on the tree by an estimate of the branch below it.
+# In run 14 the 628 registers behind u_corr's data gate came out 0.3 ns before the free
+# registers, which cost the coefficient paths into them their setup. A gate whose registers
+# arrive early by more than half a buffer gets buffers ahead of its clock pin. Late branches
+# (the lane's pivot words, up to 0.3 ns) are left: moving their gates up the tree gained
+# nothing, because the upper nets run far from the gates, and a branch of one buffer level
+# came out 0.67 ns late behind the weak gate cell.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf* $master]} {
+      return free
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return free
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc gate_arrivals {} {
+  report_worst_slack -max > /dev/null
+  set groups {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    dict lappend groups [clock_gate_of $iterm] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+set balance_master [[ord::get_db] findMaster sg13g2_buf_2]
+proc balance_clock_gates {pass} {
+  global block balance_master
+  set groups [gate_arrivals]
+  set target [median [dict get $groups free]]
+  set early 0
+  set late 0
+  set spread 0.0
+  foreach gate [dict keys $groups] {
+    if {$gate eq "free"} {
+      continue
+    }
+    set offset [expr {$target - [median [dict get $groups $gate]]}]
+    set spread [expr {max($spread, abs($offset))}]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    if {$offset > 0.06} {
+      incr early
+      set count [expr {max(1, round($offset / 0.10))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set name balance_${pass}_${index}_[$gate getId]
+        set buffer [odb::dbInst_create $block $balance_master $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        set feed [$clock_pin getNet]
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $branch
+        $clock_pin connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+    } elseif {$offset < -0.06} {
+      incr late
+    }
+  }
+  puts [format "cts: gate balance pass %d, free registers at %.3f ns, worst gate offset %.3f ns, %d gates delayed, %d late" \
+    $pass $target $spread $early $late]
+}
+
+foreach pass {1 2} {
+  balance_clock_gates $pass
+  detailed_placement
+  estimate_parasitics -placement
+}
+set groups [gate_arrivals]
+set target [median [dict get $groups free]]
+set earliest 0.0
+set latest 0.0
+foreach gate [dict keys $groups] {
+  set offset [expr {[median [dict get $groups $gate]] - $target}]
+  set earliest [expr {min($earliest, $offset)}]
+  set latest [expr {max($latest, $offset)}]
+}
+puts [format "cts: after balance, gated branches from %.3f to %+.3f ns of the free registers at %.3f ns" $earliest $latest $target]
 puts [format "cts: before repair, setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # TIMING REPAIR
 # Setup keeps a small margin for the router's parasitics, and hold one for the extraction.
-repair_design
+# Slew keeps 20% in hand for the typical corner, where the SRAM pin limit is 20% lower.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_buffering
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,18 +1,19 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage build/csd/8_route.odb
+set stage $::env(EXTRACT_DB)
+open_stage build/csd/$stage.odb
 
 # Extraction drops the router's patches from the session, so this stage writes only the SPEF.
-# Sign-off extracts the slow corner with its maximum RC and the fast corner with its minimum,
-# about 11% from nominal, and the ECO sees the same.
+# Sign-off's corners scale the nominal extraction's capacitance by 1.12 (slow) and 0.88
+# (fast) and keep its resistance, and the ECO sees the same.
 define_process_corner -ext_model_index 0 X
-foreach {corner factor} {slow 1.11 fast 0.89} {
+foreach {corner factor} {slow 1.12 fast 0.88} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef build/csd/8_route_$corner.spef
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef build/csd/${stage}_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner build/csd/8_route_$corner.spef
+  read_spef -corner $corner build/csd/${stage}_$corner.spef
 }
 puts [format "extract: setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

@@ -17,16 +17,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) / 100.0 : 0.53}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / 1.6)}]
-set core_width [expr {1.6 * $core_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at %.0f%%" \
+# The outline was fixed at RTL freeze, where 53% of the frozen RTL's area gave this core. A
+# later RTL change keeps it, so the block's abstract stays the one that integration has.
+set core_width 2337.12
+set core_height 1459.08
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
-# The core snaps to whole sites and rows. Pins and the outer tracks use the 10 um margin.
-set core_width [expr {0.48 * round($core_width / 0.48)}]
-set core_height [expr {3.78 * round($core_height / 3.78)}]
+# Pins and the outer tracks use the 10 um margin.
 set margin_x 10.08
 set margin_y 11.34
 initialize_floorplan -site CoreSite \
@@ -165,6 +164,73 @@ set west_low [expr {$core_y + 10.0}]
 set west_high [expr {$core_y + $side_y - 20.0}]
 place_edge $west_pins Metal3 west $west_low $west_high
 
+# MACRO TIE CELLS
+# The scan stage shared the tie cells out in name order, so one tie could hold pins of two
+# macros hundreds of microns apart (0.95 ns of slew on a BIST pin in run 14). Each macro's
+# tied pins now get tie cells of their own, at most 8 pins each in order along its pin edge.
+proc tie_macro_pins {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set tie_master [[$driver getInst] getMaster]
+      if {[$tie_master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tied [$tie_master getName] [list $x $y $iterm [[$driver getMTerm] getName]]
+    }
+    dict for {master_name pins} $tied {
+      set pins [lsort -integer -index 0 [lsort -integer -index 1 $pins]]
+      set master [[ord::get_db] findMaster $master_name]
+      for {set first 0} {$first < [llength $pins]} {incr first 8} {
+        set name macro_${master_name}_$count
+        set cell [odb::dbInst_create $block $master $name]
+        set group_net [odb::dbNet_create $block ${name}_net]
+        foreach pin [lrange $pins $first [expr {$first + 7}]] {
+          lassign $pin x y iterm output
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+        [$cell findITerm $output] connect $group_net
+        incr count
+      }
+    }
+  }
+
+  # Ties left with no load go.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "floorplan: $count tie cells for macro pins, $removed emptied ties removed"
+}
+tie_macro_pins
+
 # SELECTION REGION
 # u_select gets a fence of its own at 40% cell density, so that the change order's
 # cells fit beside it. It sits at the middle, between the correlation unit and the lanes.
@@ -188,6 +254,29 @@ set group [odb::dbGroup_create $region select_group]
 foreach inst $select_insts {
   $group addInst $inst
 }
-puts [format "floorplan: u_select %d cells, %.0f um2 in a %.0f um square" [llength $select_insts] $select_area $region_side]
+
+# Tie cells that hold only u_select pins are placed inside its fence.
+set select_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set inside 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst && ![string match u_select/* [[$load getInst] getName]]} {
+        set inside 0
+      }
+    }
+  }
+  if {$inside} {
+    $group addInst $inst
+    incr select_ties
+  }
+}
+puts [format "floorplan: u_select %d cells and %d tie cells, %.0f um2 in a %.0f um square" [llength $select_insts] $select_ties $select_area $region_side]
 
 write_db build/csd/3_floorplan.odb

@@ -20,14 +20,17 @@ puts [format "grt: after routing, setup WNS %.3f ns, TNS %.3f ns (slow), hold WN
 
 # TIMING REPAIR
 # Each repair moves cells, so the touched nets are routed again incrementally.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20 -skip_buffering
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+remove_rebuffer_chains
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

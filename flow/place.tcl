@@ -8,7 +8,7 @@ buffer_ports -inputs -outputs
 
 # ELECTRICAL AND TIMING REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 # Only the worst paths are repaired here; the rest waits for the tree and the router's parasitics.
 repair_timing -setup -repair_tns 0 -verbose
 

@@ -41,6 +41,20 @@ proc read_flow_constraints {} {
   set_false_path -hold -from [get_ports scan_en]
 }
 
+# PARASITIC ESTIMATES
+# The platform's wire values, scaled to match the slack of run 14's extraction at sign-off's
+# maximum RC on the same netlist. Global routing read 0.17 ns (median) too pessimistic with
+# the platform's capacitance, and placement 0.11 ns too optimistic on the 200 worst endpoints.
+# Vias keep the platform's values.
+proc set_estimate_rc {} {
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.52209E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.64549E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.49809E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 7.71688E-05
+  set_wire_rc -signal -resistance 2.48711E-03 -capacitance 1.81726E-04
+  set_wire_rc -clock -resistance 2.98324E-03 -capacitance 1.52053E-04
+}
+
 # STAGE START
 # Each stage after the floorplan opens the database of the one before it like this.
 proc open_stage {database} {
@@ -48,6 +62,7 @@ proc open_stage {database} {
   read_db $database
   read_flow_constraints
   source $platform_dir/setRC.tcl
+  set_estimate_rc
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
   # The platform's list, without sg13g2_slgcp_1, which the clock gate wrapper instantiates.
@@ -80,10 +95,12 @@ proc check_supplies {} {
 
 # REBUFFER CHAINS
 # Setup repair can string dozens of single-load buffers in series on one path and then fail
-# on it (after the first tree, 40 of them held 3.5 ns on the worst path). Every run of such
-# buffers is taken out, and the repair that follows may not buffer.
+# on it (after the first tree of run 14, 40 of them held 3.5 ns on the worst path). Runs of
+# four or more such buffers are taken out. Shorter runs are repeaters on long wires: taking
+# out every run of two or more in run 15 cost 0.47 ns of WNS at the clock tree.
 proc remove_rebuffer_chains {} {
-  set members {}
+  set next {}
+  set fed {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} {
       continue
@@ -95,16 +112,28 @@ proc remove_rebuffer_chains {} {
       }
     }
     if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      dict set members [$inst getName] 1
-      dict set members [[lindex $loads 0] getName] 1
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set fed [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  dict for {head following} $next {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 4} {
+      lappend names {*}$chain
     }
   }
   # An empty list would make remove_buffers strip every buffer, the clock tree too.
-  set names [dict keys $members]
   if {[llength $names] > 0} {
     remove_buffers {*}$names
   }
-  puts "repair: [llength $names] chained buffers removed"
+  puts "repair: [llength $names] buffers in runs of four or more removed"
 }
 
 # STAGE REPORTS
