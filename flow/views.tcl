@@ -1,4 +1,5 @@
-set_thread_count 4
+set threads [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
+set_thread_count $threads
 
 # KIT
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -96,6 +97,63 @@ proc read_parasitics {file} {
   }
 }
 
+# Capacitance to ground and coupling in fF and resistance in ohm over every extracted net.
+proc extracted_totals {} {
+  set capacitance 0.0
+  set resistance 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    set capacitance [expr {$capacitance + [$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
+    set resistance [expr {$resistance + [$net getTotalResistance]}]
+  }
+  return [list $capacitance $resistance]
+}
+
+# Setup and hold in ns at each input against each clock, with the input delays at zero, and
+# the latest and earliest arrival at each output. The same procedure times the block and
+# the wrapper of its model, each in a session of its own.
+proc port_figures {inputs outputs clocks} {
+  set figures {}
+  foreach port $outputs {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side -group_path_count 1]
+        if {[llength $ends] > 0} {
+          dict set figures [list $port $side $edge] [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]
+        }
+      }
+    }
+  }
+  foreach clock $clocks {
+    unset_input_delay [get_ports $inputs]
+    set_input_delay 0 -clock $clock [get_ports $inputs]
+    set period [get_property [get_clocks $clock] period]
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        foreach {check side} {setup max hold min} {
+          set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay $side -group_path_count 1]
+          if {[llength $ends] == 0} continue
+          set slack [expr {[[lindex $ends 0] slack] * 1e9}]
+          dict set figures [list $port $clock $check $edge] [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+proc read_figures {file} {
+  if {![file exists $file]} {
+    error "views: $file was not written"
+  }
+  set channel [open $file]
+  set figures [read $channel]
+  close $channel
+  if {[catch {dict size $figures} count] || $count == 0} {
+    error "views: $file holds no figures"
+  }
+  return $figures
+}
+
 proc read_corner {corner} {
   define_corners $corner
   foreach file [liberty_files $corner] {
@@ -112,6 +170,29 @@ switch $view {
     write_abstract_lef -bloat_occupied_layers $work/csd.lef
     check_written $work/csd.lef
 
+    # OBSTRUCTIONS
+    # The abstract obstructs the bounding box of the block's shapes on every layer, which
+    # leaves the east margin open and covers the TopMetal1 supply straps that are the pins. Metal1 to Metal5
+    # are covered over the whole outline instead, and TopMetal1 holds nothing but the pins.
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+    set covered_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+    set cover "  OBS\n"
+    foreach layer $covered_layers {
+      append cover "    LAYER $layer ;\n      RECT  $outline ;\n"
+    }
+    append cover "  END\n"
+    set channel [open $work/csd.lef]
+    set text [read $channel]
+    close $channel
+    if {[regsub {\n  OBS\n.*?\n  END\n} $text "\n$cover" text] != 1} {
+      error "views: csd.lef has no obstruction section to replace"
+    }
+    set channel [open $work/csd.lef w]
+    puts -nonewline $channel $text
+    close $channel
+
     # READ BACK
     # The abstract is read into a database of its own with the kit's technology LEF only,
     # as the chip will read it.
@@ -122,12 +203,18 @@ switch $view {
     if {$master eq "NULL"} {
       error "views: csd.lef has no macro csd"
     }
-    set die [$block getDieArea]
     if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
       error "views: csd.lef size [$master getWidth] x [$master getHeight] differs from the die [$die dx] x [$die dy]"
     }
-    if {[llength [$master getObstructions]] == 0} {
-      error "views: csd.lef has no obstructions"
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set obstructed {}
+    foreach box [$master getObstructions] {
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $die_box} {
+        lappend obstructed [[$box getTechLayer] getName]
+      }
+    }
+    if {[lsort $obstructed] ne [lsort $covered_layers] || [llength [$master getObstructions]] != [llength $covered_layers]} {
+      error "views: csd.lef obstructs [lsort -unique $obstructed] over the outline and has [llength [$master getObstructions]] obstructions, for $covered_layers"
     }
     set missing 0
     foreach bterm [$block getBTerms] {
@@ -157,25 +244,55 @@ switch $view {
     if {$missing > 0 || [llength [$master getMTerms]] != [llength [$block getBTerms]]} {
       error "views: csd.lef has [llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports, $missing faults"
     }
-    puts "views: csd.lef read back, [llength [$master getMTerms]] pins, [llength [$master getObstructions]] obstructions"
+    set signal_layers {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend signal_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    puts "views: csd.lef read back, [llength [$master getMTerms]] pins, signal pins on [lsort -unique $signal_layers], supply pins on TopMetal1, obstructions over the outline on [join $covered_layers {, }]"
     publish $work/csd.lef
   }
 
   spef {
     # EXTRACTION
-    # The platform's rules hold a single process corner (model 0), so every corner is
-    # extracted from the same model and differs only in its Liberty.
+    # Sign-off extracts once with the platform's rules and takes its maximum RC corner as
+    # that extraction with 1.12 times the capacitance, its minimum with 0.88 times, and
+    # resistance at nominal in both. The views are scaled the same way.
     file delete $views/csd_$corner.spef
     read_db $database
-    define_process_corner -ext_model_index 0 $corner
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set nominal [extracted_totals]
+    set factor [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set scaled [extracted_totals]
+    if {abs([lindex $scaled 0] / [lindex $nominal 0] - $factor) > 1e-6
+        || abs([lindex $scaled 1] / [lindex $nominal 1] - 1.0) > 1e-6} {
+      error "views: scaled extraction has [lindex $scaled 0] fF and [lindex $scaled 1] ohm against [lindex $nominal 0] fF and [lindex $nominal 1] ohm at nominal, for a factor of $factor on capacitance"
+    }
     write_spef $work/csd_$corner.spef
     check_written $work/csd_$corner.spef
 
-    # NET COUNT
+    # NET COUNT AND CAPACITANCE
     set channel [open $work/csd_$corner.spef]
-    set written [regexp -all -line {^\*D_NET } [read $channel]]
+    set text [read $channel]
     close $channel
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+      error "views: csd_$corner.spef does not give capacitance in pF"
+    }
+    set written 0
+    set total 0.0
+    foreach {- capacitance} [regexp -all -inline -line {^\*D_NET \S+ (\S+)$} $text] {
+      incr written
+      set total [expr {$total + $capacitance * 1000.0}]
+    }
+    if {$written != [regexp -all -line {^\*D_NET } $text]} {
+      error "views: csd_$corner.spef has net headers that do not parse"
+    }
     # Extraction writes the signal nets that have routing.
     set expected 0
     foreach net [[ord::get_db_block] getNets] {
@@ -187,6 +304,11 @@ switch $view {
     if {$written == 0 || $written != $expected} {
       error "views: csd_$corner.spef has $written nets for $expected routed signal nets"
     }
+    if {abs($total / [lindex $scaled 0] - 1.0) > 1e-3} {
+      error "views: csd_$corner.spef holds $total fF, the scaled extraction [lindex $scaled 0] fF"
+    }
+    puts [format "views: csd_%s.spef holds %.1f pF, %.3f times the nominal extraction's %.1f pF, resistance at nominal" \
+      $corner [expr {$total / 1000.0}] [expr {[lindex $scaled 0] / [lindex $nominal 0]}] [expr {[lindex $nominal 0] / 1000.0}]]
     publish $work/csd_$corner.spef
   }
 
@@ -200,12 +322,19 @@ switch $view {
 
     # CONSTRAINTS
     # The model is written from a copy of the func constraints without set_driving_cell,
-    # because write_timing_model adds the driving cell of the clock port to every arc.
+    # because write_timing_model adds the driving cell of the clock port to every arc. The
+    # output load goes too. The model takes each output's arrival at the load that the port
+    # has and extends it along the driver's table from the port's wire, which it gives as
+    # the pin's capacitance, so a load on the port while it is written is counted twice.
     set channel [open constraints/csd_common.tcl]
     set text [read $channel]
     close $channel
     if {[regsub -all -line {^set_driving_cell .*$} $text {} text] != 1} {
       error "views: expected one set_driving_cell in constraints/csd_common.tcl"
+    }
+    if {![regexp -line {^set_load (\S+) \[all_outputs\]$} $text -> port_load]
+        || [regsub -all -line {^set_load .*$} $text {} text] != 1} {
+      error "views: expected one set_load on all outputs in constraints/csd_common.tcl"
     }
     set channel [open $work/csd_common_$corner.tcl w]
     puts -nonewline $channel $text
@@ -258,6 +387,146 @@ switch $view {
       }
     }
     puts "views: csd_$corner.lib read back, [llength $pins] pins, $arcs(setup_rising) setup, $arcs(hold_rising) hold and $arcs(rising_edge) clock-to-output arcs"
+
+    # SAMPLE AND WRAPPER
+    # Every single port and the first and last bit of each bus, apart from the clocks.
+    set clocks {}
+    set sources {}
+    foreach clock [all_clocks] {
+      lappend clocks [get_name $clock]
+      lappend sources [get_full_name [lindex [get_property $clock sources] 0]]
+      dict set periods [get_name $clock] [get_property $clock period]
+    }
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set name [$bterm getName]
+      if {[regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
+        dict lappend bits $base $index
+      } else {
+        set base $name
+        dict set bits $base {}
+      }
+      dict set directions $base [string tolower [$bterm getIoType]]
+    }
+    set inputs {}
+    set outputs {}
+    set declarations {}
+    set connections {}
+    dict for {base indices} $bits {
+      set range ""
+      set sampled [list $base]
+      if {[llength $indices] > 0} {
+        set indices [lsort -integer $indices]
+        set range "\[[lindex $indices end]:[lindex $indices 0]\] "
+        set sampled [lsort -unique [list "$base\[[lindex $indices 0]\]" "$base\[[lindex $indices end]\]"]]
+      }
+      if {[dict get $directions $base] eq "output"} {
+        lappend outputs {*}$sampled
+      } elseif {$base ni $sources} {
+        lappend inputs {*}$sampled
+      }
+      lappend declarations "  [dict get $directions $base] $range$base;"
+      lappend connections ".$base\($base\)"
+    }
+    set channel [open $work/csd_wrapper_$corner.v w]
+    puts $channel "module csd_wrapper ([join [dict keys $bits] {, }]);"
+    puts $channel [join $declarations \n]
+    puts $channel "  csd u_csd ([join $connections {, }]);"
+    puts $channel "endmodule"
+    close $channel
+
+    # Each output is timed against the clock of its own constraints.
+    set output_delays {}
+    foreach port $outputs {
+      set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1]
+      if {[llength $ends] > 0} {
+        set clock [get_name [get_property [lindex $ends 0] endpoint_clock]]
+        lappend output_delays "set_output_delay 0 -clock $clock \[get_ports [list $port]\]"
+      }
+    }
+
+    # MODEL IN A WRAPPER
+    # With ideal clocks the timer takes the model's clock tree paths off its arcs, as for a
+    # chip before its tree is built, so the wrapper's clocks are propagated.
+    set lines [list [list read_liberty $work/csd_$corner.lib] [list read_verilog $work/csd_wrapper_$corner.v] "link_design csd_wrapper"]
+    foreach clock $clocks source $sources {
+      lappend lines "create_clock -name $clock -period [dict get $periods $clock] \[get_ports $source\]"
+    }
+    lappend lines "set_propagated_clock \[all_clocks\]" "set_load $port_load \[all_outputs\]"
+    lappend lines {*}$output_delays
+    lappend lines [list proc port_figures [info args port_figures] [info body port_figures]]
+    lappend lines [list set inputs $inputs] [list set outputs $outputs] [list set clocks $clocks]
+    lappend lines "set channel \[open $work/wrapper_$corner.figures w\]"
+    lappend lines {puts $channel [port_figures $inputs $outputs $clocks]} {close $channel}
+    file delete $work/wrapper_$corner.figures
+    run_tool sta wrapper_$corner [join $lines \n]
+    set model [read_figures $work/wrapper_$corner.figures]
+
+    # BLOCK
+    # The block is timed in a session of its own from a copy of the constraints without
+    # the port delays, because an input delay with a reference pin can be neither replaced
+    # nor removed. write_timing_model leaves out derates and clock uncertainty, so the block
+    # goes without them too.
+    set channel [open $work/csd_func_$corner.sdc]
+    set text [read $channel]
+    close $channel
+    if {[regsub -all -line {^set_(input|output)_delay .*$} $text {} text] == 0} {
+      error "views: expected port delays in constraints/csd_func.sdc"
+    }
+    set channel [open $work/csd_func_${corner}_unported.sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    set lines [list "set_thread_count $threads"]
+    foreach file [liberty_files $corner] {
+      lappend lines [list read_liberty $file]
+    }
+    lappend lines [list read_db $database] [list read_spef $views/csd_$corner.spef]
+    lappend lines "set_load $port_load \[all_outputs\]" "set ::clock_tree_built 1"
+    lappend lines [list read_sdc $work/csd_func_${corner}_unported.sdc]
+    lappend lines "unset_timing_derate" "set_clock_uncertainty -setup 0 \[all_clocks\]" "set_clock_uncertainty -hold 0 \[all_clocks\]"
+    lappend lines {*}$output_delays
+    lappend lines [list proc port_figures [info args port_figures] [info body port_figures]]
+    lappend lines [list set inputs $inputs] [list set outputs $outputs] [list set clocks $clocks]
+    lappend lines "set channel \[open $work/block_$corner.figures w\]"
+    lappend lines {puts $channel [port_figures $inputs $outputs $clocks]} {close $channel}
+    file delete $work/block_$corner.figures
+    run_tool openroad block_$corner [join $lines \n]
+    set block [read_figures $work/block_$corner.figures]
+
+    # AGAINST THE BLOCK
+    # rst_n is held to a max-delay bound that ignores clock latency, which no arc of the
+    # model can carry. The model gives it a plain setup arc against clk, so it is listed and
+    # not judged.
+    set unjudged {rst_n}
+    set tolerance 0.005 ;# ns
+    set largest 0.0
+    set where none
+    set faults 0
+    set channel [open $work/csd_${corner}_against_block.txt w]
+    foreach key [lsort -unique [list {*}[dict keys $model] {*}[dict keys $block]]] {
+      if {![dict exists $model $key] || ![dict exists $block $key]} {
+        puts "views: [join $key] is timed only in the [expr {[dict exists $model $key] ? "model" : "block"}]"
+        incr faults
+        continue
+      }
+      set difference [expr {[dict get $model $key] - [dict get $block $key]}]
+      puts $channel [format "%-40s %9.5f %9.5f %+8.2f ps" [join $key] [dict get $model $key] [dict get $block $key] [expr {$difference * 1000}]]
+      if {[lindex $key 0] in $unjudged} {
+        puts [format "views: %s not judged, model %.3f ns, block %.3f ns" [join $key] [dict get $model $key] [dict get $block $key]]
+        continue
+      }
+      if {abs($difference) > abs($largest)} {
+        set largest $difference
+        set where [join $key]
+      }
+    }
+    close $channel
+    puts [format "views: csd_%s.lib against the block, %d inputs and %d outputs, %d figures, largest difference %+.2f ps (%s)" \
+      $corner [llength $inputs] [llength $outputs] [dict size $block] [expr {$largest * 1000}] $where]
+    if {$faults > 0 || abs($largest) > $tolerance} {
+      error "views: csd_$corner.lib differs from the block by [expr {$largest * 1000}] ps at $where, $faults figures on one side only"
+    }
     publish $work/csd_$corner.lib
   }
 
@@ -332,7 +601,7 @@ switch $view {
     # agree to the picosecond.
     set libraries [join [lmap file [liberty_files $corner] {list read_liberty $file}] "\n"]
     set output [run_tool openroad sdc_$mode [subst -nocommands {
-      set_thread_count 4
+      set_thread_count $threads
       $libraries
       read_db $database
       read_spef $views/csd_$corner.spef
