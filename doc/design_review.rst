@@ -120,3 +120,91 @@ bench runs are named by their plusarg.
        resets in each cycle of a transfer. An RTL simulation cannot show a
        setup-window upset, so the structure (no asynchronous clear on the
        macro's driving flops) is the real cover.
+
+Change-order review
+-------------------
+
+The change-order plan was reviewed after the first full pass in the same way,
+by working the dominance rule's cases through it, and the plan was then fixed.
+The rule as built is stated in the specification's change-order section. The
+bench runs below are those of the change-order testbench, whose
+``eco_*`` cases run in the one run
+``+test=short_burst,eco_strong,eco_boundary,eco_saturation,eco_bursts``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The threshold path of the frozen base is 16 bits in Q8.8, so the copy
+       ``d = min(t1 >> 8, 0xFFFF)`` stops at 255.996. With ``t1`` = 2^20
+       (raw 2^28) the rule rejects below 4,096, but a pass-1 candidate at
+       1,000 (30 dB below ``t1``) is accepted. Every ``t1`` from 65,536 up is
+       affected.
+     - high
+     - The specification states the range. Below ``t1`` = 65,536 the rule
+       holds to within one step of the copy, and from there up the floor
+       stays at 255.996. The change-order RTL saturates the copy as stated,
+       so the range limit is an open item of the change-order revision, with
+       the base's 16-bit threshold path as its cause.
+     - ``eco_saturation``: ``t1`` of 2^24 - 1, 2^24 and 2^28 against
+       candidates at exactly 255.996, one unit of ``e`` either side of it, at
+       1,000 and at 200; model test ``test_copy_truncated_and_saturated``.
+   * - C2
+     - Code 5 accepted in pass 0 with ``t1`` = 20,000 (d = 78.125) and code 9
+       carrying its leakage at 40 in pass 1, with ``thr[s][1]`` = 12. A rule
+       that started only in pass 2 would accept code 9, and the mask would
+       hold two codes.
+     - high
+     - The rule applies from pass 1. The statistic of pass 0's accepted code
+       ``k`` is written at ``R0 + 26 + k`` (by ``R0 + 41``), and pass 1 first
+       uses its threshold at ``R0 + 32 + Ls`` (``R0 + 76`` with one lane), as
+       read from the statistic unit and seen in a simulation of the base
+       RTL. That leaves 35 cycles for the copy and the threshold multiplexer.
+     - ``eco_strong``: the base revision accepts codes 5 and 9 (9 at 38.5),
+       the change-order revision code 5 alone. The same case has the leakage
+       in pass 2 and a second user 23 dB below ``t1`` that is kept. On the
+       ECO netlist the same run is part of the gatesim check of the change
+       order's sign-off.
+   * - C3
+     - Seventeen flops each need a hold multiplexer (no enable flop, and no
+       new clock gate in a frozen tree), with the saturation, a 16-bit
+       comparator, the threshold multiplexer, control and buffers: about 125
+       to 140 cells against 150, before any hold buffer. The capture point of
+       the copy was not fixed.
+     - medium
+     - The copy is captured in the cycle in which the statistic unit writes
+       the first accepted code's statistic, from that write brought out of
+       ``csd_stat`` as a port without logic. The patch is counted after its
+       synthesis and before placement.
+     - The synthesis count of the physical ECO and the ``cells_added`` and
+       ``cells_moved`` goals of the change order's sign-off configuration. No
+       bench run.
+   * - C4
+     - Proving the ECO netlist only against a resynthesis of the patched RTL
+       cannot catch an error that the resynthesis makes, because it sits in
+       both netlists.
+     - medium
+     - The change order's configuration names the patched RTL as its design,
+       so ``rtl`` proves the ECO netlist against the patched RTL and
+       ``equiv`` against the resynthesis.
+     - ``rtl`` and ``equiv`` in the change order's sign-off. No bench run.
+   * - C5
+     - A strict compare with a truncated copy differs from "not below" at the
+       boundary. ``t1`` = 256.996 (raw 65,791) gives d = 1.0 while
+       ``t1 / 256`` is 1.0039, so a candidate at 1.002 is accepted though
+       below the floor. With ``t1`` = 256.0 a candidate at exactly 1.0 is
+       rejected though not below it.
+     - low
+     - The specification states the rule as built: accept only when
+       ``256 q e_w > max(thr, d) D``, with the truncated and saturated copy,
+       from pass 1, and with the copy cleared at each burst.
+     - ``eco_boundary``: a candidate at exactly 16.0 against copies of
+       0x0FFF, 0x1000 and 0x1001, and candidates one unit of ``e`` either
+       side of the floor; ``eco_bursts`` for the clearing at each burst and
+       MAX_CODES 0 to 2; model test ``test_strict_compare_at_the_floor``.

@@ -450,5 +450,138 @@ changes before the freeze came from the first full pass through the flow:
 Every later RTL change needs a reason from a report, a review or a failing
 test, and is listed here with it.
 
+- The correlation unit decides the coefficient's saturation on the shifted
+  product, ahead of the rounding adder, and keeps only the 19 low bits of that
+  adder. Sign-off of flow run 14 missed setup by 0.365 ns at the slow corner on
+  the paths from ``pivot_length`` and the stage-1 products into ``operand_a``
+  and the coefficient file. With run 14's delays and both ends of the path
+  clocked at the free registers' median arrival it would still miss by about
+  0.16 ns, because its logic (shift, 33-bit add and 33-bit compare) takes
+  7.66 ns of the 7.50 that the period leaves. The coefficient of every product
+  is unchanged: ``make prove`` shows the old and new expressions equal for
+  every value that a 16-bit column times a 17-bit mantissa can reach, and the
+  cycle schedule is the same.
+
 At 53% starting utilization the frozen RTL gives a core of 2,337.12 x
 1,459.08 um (1.60:1) at (10.08, 11.34) in a die of 2,357.28 x 1,481.76 um.
+
+Change-order revision
+---------------------
+
+The change-order revision adds a dominance rule to the accept decision, so
+that leakage from a strong user cannot add a false code. A candidate is
+rejected when its statistic falls below 1/256 (24 dB) of the statistic of the
+burst's first accepted code. The base revision has no rule, and both revisions
+are delivered. The change-order revision changes only ``u_select``. The
+statistic unit brings the writes of its energy and statistic file (the entry
+written and the value) out as a port, without changing its logic. Ports,
+registers, number formats and the cycle schedule are those of the base
+revision.
+
+Rule as built
+~~~~~~~~~~~~~
+
+The rule is applied as an effective threshold. ``u_select`` holds a copy
+``d`` (unsigned 16-bit, Q8.8) and a valid bit:
+
+- When the statistic unit writes the statistic ``t1`` (Q24.8, as reported)
+  of the code accepted in pass 0, ``u_select`` takes the copy
+  ``d = min(floor(t1 / 256), 65535)`` from that write and sets the valid bit.
+  That write comes once a burst, in the statistic sequence that follows the
+  accept of pass 0. No other write loads the copy, so a burst whose pass 0
+  rejects never has one.
+- The valid bit is cleared by ``rst_n`` and in the swap cycle ``T0`` of every
+  burst, so a burst never uses the copy of an earlier burst.
+- While the valid bit is set, the threshold register that feeds the
+  statistic unit holds ``thr_eff = max(thr[s][p], d)`` in place of
+  ``thr[s][p]``. Without a valid copy, ``thr_eff = thr[s][p]``.
+
+The strongest candidate ``w`` of pass ``p`` is then accepted exactly when
+
+- ``256 * q * e_w > thr_eff * D``, compared as exact integers, and
+- ``|S| < MAX_CODES``.
+
+Both outcomes formed ahead of the decision use ``thr_eff`` in place of
+``thr``. A candidate that beats ``thr[s][p]`` is therefore rejected by the
+rule exactly when ``256 * q * e_w <= d * D``.
+
+The rule as built differs from the stated rule in four ways, and the
+testbench checks it as built:
+
+- The compare is strict. A candidate with ``256 q e_w = d D`` is rejected,
+  though its statistic is not below the floor.
+- The copy is truncated. ``d`` lies up to one step of Q8.8 (1/256) below
+  ``t1 / 256``, and a candidate between the two is accepted.
+- ``t1`` is the reported statistic, rounded through the reciprocal of ``D``,
+  and not the exact ratio ``q e / D`` of pass 0.
+- The copy saturates. For every ``t1`` from 65,536 (raw ``2^24``, 48.2 dB) up,
+  ``d`` is 65535 (255.996), so above that the floor stays at 255.996. A
+  candidate between 255.996 and ``t1 / 256`` is then accepted, which is weaker
+  than the stated rule.
+
+The stated rule therefore holds, to within one step of the copy, only for
+``t1`` below 65,536. The limit comes from the 16-bit Q8.8 threshold path of
+the frozen base, and it is an open item of the change-order revision.
+
+Examples of the copy:
+
+==============================  ==========  ==========================================
+t1 (raw Q24.8)                  d (raw)     floor
+==============================  ==========  ==========================================
+65,791 (256.996)                256         1.0, though t1/256 is 1.0039
+65,536 (256.0)                  256         1.0, a candidate at exactly 1.0 is rejected
+2^24 - 1 (65,535.996)           65,535      255.996
+2^24 (65,536.0)                 65,535      255.996 (saturated)
+2^28 (2^20 = 1,048,576.0)       65,535      255.996, though t1/256 is 4,096
+==============================  ==========  ==========================================
+
+Passes
+~~~~~~
+
+Pass 0 is judged by ``thr[s][0]`` alone. The rule applies from pass 1, which
+is where the leakage of a strong user accepted in pass 0 enters.
+
+The statistic of pass 0's accepted code is written before pass 1 first uses
+its threshold. With ``R0`` the last read of pass 0, the statistic unit issues
+the statistics in code order after the accept and writes that of code ``k`` in
+cycle ``R0 + 26 + k``, so by ``R0 + 41`` at the latest. The statistic unit
+uses the threshold only in its threshold products, and the first of pass 1 is
+issued five cycles after the first candidate's energy, in cycle
+``R0 + 32 + Ls`` (``R0 + 76`` with one lane, ``R0 + 54`` with two). No energy
+of pass 1 is ready before ``R0 + 27 + Ls``, so the statistic issues of pass 0
+are never delayed by it. From the last possible write to the first use there
+are 35 cycles with one lane and 13 with two. The copy, its saturation and the
+selection of ``thr_eff`` may take registered steps within that time, because
+only the threshold products see the threshold register. The reference model
+computes the statistics of a pass before it takes the next decision, and takes
+the copy after the accept of pass 0, so it applies the rule from pass 1 in the
+same way.
+
+A simulation of the base RTL (commit ``437dd39``) on the worst case, printing
+the statistic writes and the threshold products, showed these cycles with one
+lane: the accept of pass 0 at ``R0 + 14``, statistic writes from ``R0 + 26``
+to ``R0 + 41``, and the first threshold product of pass 1 at ``R0 + 76``.
+
+Bursts
+~~~~~~
+
+The energies of a pass do not depend on any threshold. The passes of a burst
+are therefore the same in both revisions up to the first pass that the rule
+rejects. The accepted codes of the change-order revision are the first codes
+of the base revision's list, and a burst is never longer than in the base
+revision. When the rule ends a burst, the other codes keep the statistics of
+that pass, and the noise estimate comes from it, as for any rejected pass.
+
+- With no accepted code, pass 0 rejects, the copy is never loaded, and the
+  result is that of the base revision.
+- With one accepted code, the copy is loaded from it, and pass 1 is judged by
+  ``thr_eff``. When pass 1 rejects, the result holds that one code.
+- ``MAX_CODES`` limits the set as in the base revision, and the rule never
+  admits a code that the limit refuses. With ``MAX_CODES`` 0 nothing is
+  accepted and no copy is loaded. With ``MAX_CODES`` 1 the burst ends after
+  pass 0, and the copy is loaded but never used. With ``MAX_CODES`` of 2 or
+  more, the rule applies in passes 1 to ``MAX_CODES - 1``.
+
+The burst length formula and the turnaround of 3 cycles hold unchanged for
+the passes that a burst runs. The worst burst still accepts 16 codes when
+every pass beats its effective threshold.
