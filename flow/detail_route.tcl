@@ -11,14 +11,7 @@ proc route {} {
 route
 
 # ANTENNAS
-# Each repair places diodes and routes again, up to three rounds.
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_placement
-  route
-  incr round
-}
+antenna_rounds route route 3
 check_antennas -report_file build/csd/reports/8_antennas.rpt
 
 if {![design_is_routed]} {

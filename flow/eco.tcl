@@ -24,10 +24,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses == 0 && $antenna_n
   exit
 }
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [placement_snapshot]
+global_route -start_incremental
 
 # USEFUL SKEW
 # Where a failing path's capture clock arrives more than 0.15 ns before its launch clock, the
@@ -120,7 +118,6 @@ puts "eco: [dict size $skewed] capture leaves delayed by one buffer"
 # Hold buffers in front of the SRAM inputs broke their slew limit in run 14 (1.276 ns against
 # 0.595 at slow), so slew is repaired again after hold. Its margin covers the typical corner,
 # whose SRAM limit is 20% lower and which the flow does not load.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 10
 repair_timing -hold -hold_margin 0.05
@@ -141,40 +138,18 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Every net of a new, resized or moved cell loses its wires and is routed again.
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
+# Every net of a new, resized or moved cell is routed again.
+lassign [unroute_changed $before] changed rerouted
+puts "eco: $changed cells new, resized or moved, $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc build/csd/reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
+proc route {} {
+  global stage_out
+  detailed_route -output_drc build/csd/reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+route
 
 # Rerouted nets can break the antenna rule again (12 nets in run 14, which had no such round).
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_placement
-  detailed_route -output_drc build/csd/reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
+antenna_rounds eco route 3
 check_antennas -report_file build/csd/reports/${stage_out}_antennas.rpt
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"

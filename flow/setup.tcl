@@ -136,6 +136,60 @@ proc remove_rebuffer_chains {} {
   puts "repair: [llength $names] buffers in runs of four or more removed"
 }
 
+# CHANGES ON A ROUTED DATABASE
+# Cells that a repair adds, resizes or pushes aside lose their wires' contact with their
+# pins, so the nets of every such cell are routed again. Without this the router stopped
+# with DRT-0206 in run 15, after diodes had pushed their neighbours aside.
+proc placement_snapshot {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc unroute_changed {before} {
+  set nets {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list $changed [dict size $nets]]
+}
+
+# Each round places diodes and routes again.
+proc antenna_rounds {label route_command rounds} {
+  set round 0
+  while {[check_antennas] > 0 && $round < $rounds} {
+    set before [placement_snapshot]
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    lassign [unroute_changed $before] cells nets
+    global_route -end_incremental
+    incr round
+    puts "$label: antenna round $round, $cells cells new or moved, $nets nets routed again"
+    {*}$route_command
+  }
+}
+
 # STAGE REPORTS
 # The checks and timing reports that close each stage from the clock tree on.
 proc report_stage {label report} {
