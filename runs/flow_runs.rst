@@ -162,3 +162,14 @@ the flow are beside this file.
      - 0
      -
      - ``routing.rst``, ``signoff_run14.rst`` (sign-off figures)
+   * - 15
+     - balanced gated branches, RTL change of the coefficient saturation,
+       calibrated estimates, located ties, ECO rounds
+     - first ECO round (best: detailed route)
+     - -0.226
+     - -0.365
+     - -0.095
+     - 0
+     - 0
+     -
+     - ``closure_run15.rst``, ``rc_calibration.rst``

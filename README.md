@@ -11,18 +11,31 @@ AHB-Lite register port on its own 100 MHz clock.
 ![Routed design](runs/csd_route.png)
 
 The picture is the routed GDS of flow run 14 after its timing ECO (flow of
-commit `7cc84b0`), drawn with Metal1 to TopMetal1. The seven SRAMs line the
-core's edges with their pins toward the logic.
+commit `7cc84b0`), drawn with Metal2 to TopMetal1, macros in gray with their
+names. The seven SRAMs line the core's edges with their pins toward the logic.
+`runs/csd_place.png` shows the placement with the cells colored by unit.
 
-The RTL is frozen at its state of commit `14d8a86`, the last RTL change. Every
-later RTL change needs a reason from a report, a review or a failing test, and
-is listed in the specification's RTL freeze section with it. At 53% starting utilization the
-core is 2,337.12 x 1,459.08 um in a die of 2,357.28 x 1,481.76 um.
+The RTL was frozen at commit `14d8a86`. Every later RTL change needs a reason
+from a report, a review or a failing test, and is listed in the
+specification's RTL freeze section with it. The one change since is the
+coefficient saturation of the correlation unit (commit `252f623`), for a
+setup miss of run 14, proved equal by `make prove`. The outline stays the one
+fixed at the freeze, from 53% starting utilization: a core of 2,337.12 x
+1,459.08 um in a die of 2,357.28 x 1,481.76 um.
 
 The design is not signed off. Run 14 reached a routed, filled GDS, and the
-sign-off command has run on it in full in both modes. What it still fails is
-listed in `signoff/pending` with its figure, and the run is recorded in
-`runs/signoff_run14.rst`.
+sign-off command has run on it in full in both modes (`runs/signoff_run14.rst`).
+Run 15 carries one fix for each class of its misses (`runs/closure_run15.rst`)
+and reached a routed database at -0.226 ns of setup, but its timing ECO made
+setup worse and then stopped on an error, so it has no GDS and no sign-off run
+yet. What still fails is listed in `signoff/pending` with its figure. Two rows
+start with `tool:`: the command's `rtl` check leaves 25 merged and 31 moved
+registers without partner, among them registers of the same name on both
+sides. Its `equiv` and `gatesim` checks pass, and no check of our own stands in
+for `rtl`. The
+change-order revision is specified (`doc/specification.rst`) with its model,
+cases and bench patch in `eco/`; its RTL patch and physical ECO are not
+landed.
 
 ## Targets and results
 
@@ -33,6 +46,7 @@ maximum RC for setup and at every corner for hold.
 | target | limit | result | from |
 |---|---|---|---|
 | main clock | 122.88 MHz (8.138 ns) | setup WNS -0.365 ns, TNS -1.807 ns over 21 of 14,861 endpoints (func, slow) | sign-off `slack`, run 14 |
+| main clock, run 15 | 122.88 MHz (8.138 ns) | setup WNS -0.226 ns, TNS -0.365 ns after detailed routing (flow extraction, not sign-off) | `8_route`, run 15, commit `dc79e0e` |
 | hold | 0 at slow, typical and fast | met in both modes at every corner, worst +0.042 ns (fast) | sign-off `slack`, run 14 |
 | worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, commit `117920e` |
 | iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, commit `117920e` |
@@ -41,23 +55,24 @@ maximum RC for setup and at every corner for hold.
 | SRAM clock ahead of capture registers (R7) | every port | every port, by 0.11 to 0.43 ns | `make check-clocks` on the tree of run 14 |
 | u_select leaves and reserve (R8) | at most 6 sinks, 0.5 ns | 6 sinks, 1.908 ns | `make check-clocks` on the tree of run 14 |
 | routing | no overflow, no DRC marker | 0 overflow, 0 router violations | runs/routing.rst |
-| antennas | none | 12 nets after the ECO reroute | sign-off `antenna`, run 14 |
+| antennas | none | 12 nets after the ECO reroute (run 15: 0 in the flow's check after routing) | sign-off `antenna`, run 14 |
 | slew | Liberty's limits | 23 pins over at slow (SRAM data and BIST pins) | sign-off `electrical`, run 14 |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off `coverage`, commit `117920e` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 | sign-off `mutants`, commit `117920e` |
 | static IR drop | 3% per rail | 0.13% on VDD, 0.19% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 14 |
 | LVS | layout matches | passes | sign-off `lvs`, run 14 |
-| DRC | no violation | not known: the decks had not finished when this landed | sign-off `drc`, run 14 |
+| DRC | no violation | 0 markers on every deck but extra4 (LU.c), which had not finished after 5 hours | sign-off `drc` alone, run 14 |
 | scan | every chain shifts | 8 chains, 7,099 flops | `make scan-shift`, run 14 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, pin table, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Python reference model and the case generator |
-| `tests/` | model tests and the generated cases (`tests/cases/`) |
+| `tests/` | model tests, the generated cases (`tests/cases/`) and the saturation proof (`tests/formal/`) |
+| `eco/` | change-order patches of the model and the bench |
 | `tb/` | top-level testbench and the four-state X-check bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
@@ -78,7 +93,7 @@ model tests. The scan shift check needs Icarus Verilog 13 or later first in
 
     make ci
 
-It runs the model tests, the X-check, the sign-off command on the bench, its
+It runs the model tests, the saturation proof, the X-check, the sign-off command on the bench, its
 coverage and its mutants (`signoff run signoff/csd.toml --only
 lock,design,bench,coverage,mutants`), the flow through global placement with
 the floorplan and scan check, and the early sign-off of the placed database.
