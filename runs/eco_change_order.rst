@@ -1,0 +1,215 @@
+Change order: the dominance rule as an ECO
+==========================================
+
+The change order adds the dominance rule to ``u_select`` as the specification's
+change-order section states it, and builds it as an ECO on the base revision's
+final routed database. This record covers the first build of the ECO. It ran
+on the final database of flow run 14 (flow of commit ``7cc84b0``), with the
+RTL of commit ``437dd39`` and ``eco/rtl.patch``, in a scratch build folder.
+The base RTL had moved on to the correlation-unit change by then, and its
+database was being rebuilt as run 15, so ``make eco`` under
+``build/csd_eco`` has not run on a database that matches its synthesis yet.
+The stages and settings were the ones that ``eco/eco.mk`` runs.
+
+The patch
+---------
+
+The statistic unit brings out the enables of its entry clock gates and the
+value that it writes, without a change of its logic. ``u_select`` takes the
+copy from the write to the entry of ``result_order[3:0]`` after the accept of
+pass 0, and loads the threshold register with the larger of the table's
+threshold and the copy.
+
+=====================  =========  ========================================================
+signal                 width      role
+=====================  =========  ========================================================
+``entry_write``        16         port, the enable of each entry's clock gate in ``u_stat``
+``entry_value``        32         port, the value that ``u_stat`` writes (``post_value``)
+``floor_value``        16         copy ``min(t1 >> 8, 0xFFFF)``, hold multiplexer
+``floor_valid``        1          copy valid, cleared by ``rst_n`` and at the swap
+``floor_high``         1          ``t1`` of 65,536.0 or more, from the write's cycle
+``floor_late``         1          cycle after the take, when the copy saturates
+``floor_pick``         1          registered compare of the copy with the table's threshold
+=====================  =========  ========================================================
+
+The first placed versions of the patch took the copy with its saturation in
+the cycle of the write and compared it with the table in the threshold
+register's cycle. At placement parasitics they missed setup by 2.16 ns on
+``floor_value``, from ``u_stat.round3`` through the shift and saturation of
+``post_value`` and our OR of its high byte, and by 1.51 ns on ``threshold``,
+where the table's multiplexer ends at 8.67 ns and a ripple compare of 16
+multiplexers took 3 ns more. The copy now takes the low bits in the write's
+cycle and saturates one cycle later, the compare runs in four groups of four
+bits, and its result is registered. The specification allows these registered
+steps, because the statistic unit first reads the threshold 35 cycles after
+the last possible write of the copy.
+
+The base revision's bench (its 12 runs, unchanged) passes on the RTL of
+commit ``dc79e0e`` with the patch, so the rule changes no decision of the
+base cases, although the copy raises the threshold in some of their bursts.
+The bench on the patched RTL also confirmed the schedule. With one lane, the
+statistic of code ``k`` is written in ``R0 + 26 + k``, the threshold register
+holds ``thr_eff`` three to five cycles later (five for a saturated copy), so
+by ``R0 + 46`` at the latest, and the first threshold product of pass 1 is
+issued in ``R0 + 76``.
+
+The low bits of the copy follow every write to the entry of
+``result_order[3:0]``, which keeps the take's conditions off the write's late
+path. Only the write of ``t1`` sets the valid bit, and that entry is not
+written again in the burst.
+
+Synthesis and count
+-------------------
+
+The patched RTL went through the base revision's synthesis rule and settings
+(``flow/config.mk``, ORFS in its own work folder). ``make eco-count`` compares
+its ``u_select`` with the base synthesis of the same commit, which gave run 14
+(its chip area, 2,384,823.9 um2, equals run 14's):
+
+====================================================  =======
+figure                                                cells
+====================================================  =======
+``u_select``, base synthesis                          2,706
+``u_select``, patched synthesis                       3,031
+gates added by structure (buffers and flops aside)    1,115
+gates removed by structure                            828
+new and changed registers' cones, beyond base nets    249
+patch synthesis: gates                                100
+patch synthesis: flops                                20
+tie cells for the constant reset pins                 3
+====================================================  =======
+
+Against the base synthesis of run 15 (the RTL with the correlation-unit
+change), ``make eco-count`` gave 2,724 and 3,031 cells, 1,143 gates added and
+875 removed by structure, and the same 249 cells in the changed cones.
+
+ABC maps the whole module again, so a structural compare finds over a
+thousand gates that differ without a change of function. The cones of the 20
+new registers and of the 16 changed ``threshold`` registers, cut where their
+function meets a net that the base already has, hold 249 cells in the base's
+delay mapping. That is over the budget of 150, so ``eco/patch_synth.tcl``
+synthesizes ``u_select`` of the patched RTL once more, with the kept output of
+the frozen threshold multiplexer as an input and every cell at an area of 1
+for ABC. Its cones hold 100 gates and 20 flops.
+
+What the ECO did
+----------------
+
+``eco/patch.tcl`` simulated the database's ``u_select`` and the patch on the
+same 4,096 random patterns and listed the patch's gates that the database
+lacks: exactly the 100 gates and 20 flops above. It found 125 of 126 input
+bits of ``u_select`` by name and paired the last (``result_done``, whose net
+was renamed in the base flow) by the registers that it feeds. ``eco/eco.tcl``
+then copied the gates, made the new flops scan flops, reconnected the 16
+threshold registers, simulated the 56 patched register pins again against the
+patched synthesis (all equal), placed the new cells in ``u_select``'s region
+with every other cell locked, joined the flops to the nearest ``u_select``
+clock leaves (at most 8 sinks) and scan chains, repaired only the new cells
+and nets, and routed the 274 nets that the change touched.
+
+=================================================  ==============  ============
+figure                                             ECO             limit
+=================================================  ==============  ============
+cells added (sign-off ``cells_added``)             131             150
+cells moved (sign-off ``cells_moved``)             0               200
+cells removed, resized                             0, 0
+antenna diodes (physical, not counted above)       23
+nets routed again by the stage                     274
+nets whose wires changed (``nets_rerouted``)       674
+patch setup slack, slow, extracted at nominal RC   +0.451 ns
+patch hold slack, fast                             +0.229 ns
+=================================================  ==============  ============
+
+The 131 cells are the 124 of the patch (with one buffer that takes a new load
+off ``pass[2]``, whose net had 8 loads) and 7 fanout buffers from the repair.
+Detailed routing ended with 0 violations after each round. The antenna check
+found 16 nets over the ratio, then 1, then none, and 22 and 1 diodes were
+placed, 20 of them beside pins outside the region.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run`` with the change order's configuration, pointed at the scratch
+build, ran in groups with ``--only``::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  bench        16 of 16 items passed, 59 s
+    PASS  crossings    10 of 10 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  frozen       8 of 8 items passed, 246 s
+    FAIL  rtl          4 of 6 items passed, 494 s
+    PASS  placement    3 of 3 items passed, 89 s
+    PASS  antenna      1 of 1 items passed, 161 s
+    PASS  grid         7 of 7 items passed, 418 s
+    FAIL  electrical   13 of 19 items passed, 576 s
+    PASS  parasitics   3 of 3 items passed, 580 s
+    FAIL  slack        35 of 36 items passed, 582 s
+    PASS  corners      12 of 12 items passed, 584 s
+    PASS  power        4 of 4 items passed, 766 s
+    PASS  constrained  19 of 19 items passed, 950 s
+    PASS  exceptions   3 of 3 items passed, 950 s
+    PASS  clocks       16 of 16 items passed, 950 s
+    PASS  sdc          23 of 23 items passed, 951 s
+    PASS  macros       15 of 15 items passed, 1063 s
+    PASS  routing      6 of 6 items passed, 1193 s
+    PASS  gatesim      24 of 24 items passed, 1238 s
+    PASS  ir           2 of 2 items passed, 1387 s
+    PASS  lvs          12 of 12 items passed, 1338 s
+
+The bench includes the four change-order cases, which run in one run after
+``short_burst``. Every miss is one of the base revision's own on run 14:
+
+- ``slack``: setup at the slow corner -0.366 ns on 21 of 14,901 endpoints,
+  from ``u_corr.pivot_length`` into ``u_corr.operand_a``, against -0.365 ns
+  on 21 of 14,861 in the base.
+- ``electrical``: the same 23, 17 and 14 SRAM pins over Liberty's slew.
+- ``rtl``: the same 6 outputs and 372 register next states that synthesis left
+  without partners. The list of unproved points names no register of
+  ``u_select``, and ``equiv`` proves the ECO netlist against the patched synthesis.
+
+Own checks
+----------
+
+``scripts/check_frozen.tcl`` compared the ECO's final database with run 14's::
+
+    frozen: 7 macros unchanged                                   PASS 0 changed
+    frozen: 2398 clock tree cells unchanged                      PASS 0 changed
+    frozen: 74213 cells outside u_select unchanged               PASS 0 changed
+    frozen: 154 new cells in u_select, its region or beside a pin PASS 20 diodes outside the region, 0 other cells elsewhere
+    frozen: clock nets at most 8 sinks                           PASS (largest 8, clknet_leaf_369_clk_regs)
+
+On a copy of that database with one inverter outside ``u_select`` moved by
+one site (``eco/frozen_fault.tcl``, as ``make eco-frozen-selftest`` does) it
+failed as it must::
+
+    frozen: 74213 cells outside u_select unchanged               FAIL 1 changed (first: _110872_ was sg13g2_inv_1 144000 264600 MX, is sg13g2_inv_1 144480 264600 MX)
+
+The scan shift through the ECO's final netlist passed on all 8 chains, with
+7,119 flops (the base's 7,099 and the 20 new ones).
+
+Range of the rule
+-----------------
+
+No structure holds the rule for ``t1`` of 65,536.0 and more within the frozen
+set and the budget. The statistic unit sees the threshold only as its 16-bit
+Q8.8 port, in the products ``thr * e`` and ``thr * D`` of its frozen
+multiplier, so no floor above 255.996 reaches the compare. The other inputs
+that ``u_select`` gives it (``max_value``, ``candidate_count``,
+``candidates``, ``last_wins``) also form the reported statistics and noise,
+so bending them changes the results. A test of its own in ``u_select`` would
+need ``D`` (a 36-bit sum of the candidates' energies) and the product
+``t1 * D`` against ``256 * q * e_w``, which is several hundred cells. The limit
+stays an open item of the change order, as the specification states.
+
+Not run or not checked
+----------------------
+
+- ``make eco`` under ``build/csd_eco``: the base's final database was run 14's
+  while its synthesis was already run 15's, and the ECO needs both from one run.
+- ``drc``, ``mutants``, ``lock``, ``record`` and ``faults`` of the change order's
+  configuration.
+- The mutants of the patched RTL. Coverage of all runs of the patched bench
+  is 99.5% of lines and 99.1% of branches, and the goals (cells added and
+  moved, burst, turnaround, die area) pass.
