@@ -146,15 +146,110 @@ offset      name         access  reset       fields
 
 - DONE is set when the last beat of a result record is taken, and BURSTS
   counts it. The error bits are set by the events named in the framing rules.
-  Events reach STATUS a few cycles of each clock later. A write of one clears
-  a bit, and an event in the same cycle wins.
+  Events reach STATUS after the delays given under crossing latencies below. A
+  write of one clears a bit, and an event in the same cycle wins.
 - CLK_READY is high while the clk domain is out of reset, seen through a
   synchronizer.
 - ``irq`` is the registered OR of ``DONE & DONE_IE`` and of any error bit with
   ``ERROR_IE``.
 - Register accesses have no wait state. THR accesses cross to the clk domain
   and complete there, so the data phase is extended until the clk side has
-  done the access, 5 to 8 cycles of ``hclk`` for a write and 9 to 10 for a read.
+  done the access (wait states below).
+
+Crossing latencies
+------------------
+
+Every crossing between the clocks is a four-phase handshake, with request and
+acknowledge each passing a two-stage synchronizer. A synchronizer takes a
+change at the next edge of the receiving clock, which can come up to one full
+period later. Within one transfer the two periods (``Tc`` = 8.138 ns for
+``clk``, ``Th`` = 10 ns for ``hclk``) fix how these waits add up, so we
+derived the bounds from the phase of ``clk`` at the start of the transfer,
+over every phase. They hold for these two periods only.
+
+THR accesses
+~~~~~~~~~~~~
+
+The request rises at the first ``hclk`` edge of the data phase. The clk side
+sees it two edges later and takes the port in the next cycle, so the
+acknowledge of a write rises at the third ``clk`` edge after the request. A
+read adds three cycles (macro, capture register, hold register). The hclk side
+sees the acknowledge two edges later and raises ``hreadyout`` at the next
+edge. With ``p`` the time from the request to the next ``clk`` edge (more
+than 0 and at most ``Tc``), and ``k`` = 2 for a write and 5 for a read, the
+number of data-phase cycles with ``hreadyout`` low is::
+
+    W = 3 + ceil((p + k Tc) / Th)
+
+This gives 5 or 6 for a write and always 8 for a read.
+
+A new request also waits until the acknowledge of the previous THR access has
+fallen on the hclk side. It can then rise at the third or fourth ``hclk`` edge
+after the end of the previous data phase at the earliest, where it would
+otherwise rise at the first edge after its own address phase. With ``g`` idle
+``hclk`` cycles between the two accesses (``g`` = 0 for an address phase in
+the last data-phase cycle of the previous one), the access waits ``2 - g`` to
+``3 - g`` cycles more while ``g`` is below 3.
+
+The threshold copy holds the port in cycles ``T0 + 2`` to ``T0 + 17``, and the
+engine always wins it. An access whose data phase overlaps these cycles can
+take the port up to 16 ``clk`` cycles (130.2 ns) late, which raises the
+maximum of its row by 13 ``hclk`` cycles. The minimum does not change.
+
+=================================  ===========  ===========
+wait states (``hreadyout`` low)    THR write    THR read
+=================================  ===========  ===========
+``g`` of 3 or more                 5 to 6       8
+``g`` = 2                          5 to 7       8 to 9
+``g`` = 1                          6 to 8       9 to 10
+``g`` = 0                          7 to 9       10 to 11
+data phase overlapping the copy    13 more      13 more
+=================================  ===========  ===========
+
+The bounds do not apply to an access during which ``rst_n`` or ``hresetn`` is
+asserted. Such an access ends with ERROR or is abandoned, as described below.
+
+Configuration
+~~~~~~~~~~~~~
+
+A CFG write lands in the register at the ``hclk`` edge that ends its data
+phase. The mirror sends a copy whenever its previous transfer has returned. If
+it sends at that same edge, it still carries the old value, and the new one
+leaves with the next send, a full round trip later. If it sends at the next
+edge, the new value leaves at once. The clk side loads ``cfg_max_codes`` at the
+third ``clk`` edge after the request. Counting the ``clk`` edges after the
+``hclk`` edge that ends the write, ``cfg_max_codes`` holds the new value from
+edge 4 at the earliest (more than ``Th + 2 Tc`` = 26.3 ns) and from edge 15 at
+the latest (122.1 ns). A burst whose ``T0`` starts at ``clk`` edge ``M`` after
+the write therefore takes the new value if ``M`` is 15 or more, and the old
+one if ``M`` is 3 or less. This lies within the 40 ``clk`` cycles that the
+specification allows.
+
+Events
+~~~~~~
+
+An event sets a pending bit in the clk domain, and an idle crossing raises the
+request from it one cycle later. The request comes ``d`` cycles after the
+``clk`` edge that takes the beat: ``d`` = 1 for DONE, 2 for a framing error,
+because the loader registers it, and 3 for PAIR_ERR, which follows the compare
+in ``L + 1``. The hclk side sees the request two edges later and sets STATUS
+(and counts BURSTS) at the next edge. With the edge that takes the beat not
+counted, STATUS is set at ``hclk`` edge ``d + 2`` or ``d + 3``, between
+``d Tc + 2 Th`` and ``d Tc + 3 Th`` later, and ``irq`` follows one edge after
+STATUS. An event that finds an earlier transfer still in the crossing waits for
+it to return, which adds up to 9 edges.
+
+================  ==================================  ===  ============  ============  ==============
+STATUS bit        beat that raises it                 d    STATUS edge   ``irq`` edge  STATUS, busy
+================  ==================================  ===  ============  ============  ==============
+DONE              last beat of a result record        1    3 or 4        4 or 5        up to 13
+MF_FRAME_ERR,     the beat at which the frame is      2    4 or 5        5 or 6        up to 14
+CM_FRAME_ERR      found short or long
+PAIR_ERR          the later of the two last beats     3    5 or 6        6 or 7        up to 15
+================  ==================================  ===  ============  ============  ==============
+
+The testbench checks these bounds wherever the ports show them, as recorded in
+``runs/04_latency_mutants.rst``.
 
 Outcomes where requests meet
 ----------------------------

@@ -36,6 +36,26 @@ module csd_tb;
   localparam real SETTLE_NS = 300.0;     // an event at the ports reaches STATUS within this time
   localparam real READY_DROP_NS = 60.0;  // CLK_READY falls within this time of rst_n
 
+  // LATENCY BOUNDS
+  // From the interface document, for clk at 8.138 ns and hclk at 10 ns. THR figures count hclk
+  // cycles with hreadyout low. Event figures count hclk edges after the clk edge that takes the beat.
+  localparam real BOUNDS_PERIOD_NS = 8.138;
+  localparam int THR_WRITE_MIN = 5;
+  localparam int THR_WRITE_MAX = 6;
+  localparam int THR_READ_MIN = 8;
+  localparam int THR_READ_MAX = 8;
+  localparam int THR_RETURN_MIN = 2;     // added with the address phase in the last data cycle of a THR access
+  localparam int THR_RETURN_MAX = 3;
+  localparam int THR_COPY_MORE = 13;
+  localparam int COPY_FIRST = 2;         // the copy holds the port in T0 + 2 to T0 + 17
+  localparam int COPY_CYCLES = 16;
+  localparam int EVENT_MIN = 2;          // STATUS at edge EVENT_MIN + d to EVENT_MAX + d, irq one edge later
+  localparam int EVENT_MAX = 3;
+  localparam int EVENT_BUSY_MORE = 9;
+  localparam real EVENT_BUSY_NS = 160.0; // an earlier event within this time may still hold the crossing
+  localparam int CFG_EDGES_MIN = 4;      // clk edge after the end of a CFG write from which the engine can take it
+  localparam int CFG_EDGES_MAX = 15;
+
   // CLOCKS AND PORTS
   real period_ns = 8.138;
   string test_name = "workload";
@@ -96,12 +116,17 @@ module csd_tb;
     end
   end
 
+  int hclk_count = 0;          // rising hclk edges so far
+  real hclk_rise_time = 0.0;
+
   // hclk starts off phase, and the two periods make the phase drift through every offset
   initial begin
     #1.7;
     forever begin
       #HCLK_HALF;
       hclk = 1'b1;
+      hclk_count++;
+      hclk_rise_time = $realtime;
       #HCLK_HALF;
       hclk = 1'b0;
       -> hclk_fell;
@@ -144,6 +169,7 @@ module csd_tb;
   int reset_phase = -1;        // cycles since rst_n rose, -1 while low
 
   int stream_index [2] = '{0, 0};
+  int hold_beat [2] = '{-1, -1};   // beats from this index wait, -1 for none
   int stream_count [2] = '{0, 0};
   longint stream_offer [2] = '{0, 0};
 
@@ -162,7 +188,8 @@ module csd_tb;
   int records_done = 0;
   int burst_max = -1;
   int length_by_passes [0:16];
-  logic [12:0] loose_headers [$];
+  logic [13:0] loose_headers [$];  // bit 13: only the header fields are checked, and the mask is kept
+  logic [15:0] loose_mask;
 
   // loader and pairing as seen from the ports
   int frame_count [2] = '{0, 0};
@@ -196,9 +223,106 @@ module csd_tb;
   int clk_resets = 0;
   int crossing_outcomes [2][2][3];  // domain, write, response
 
+  // LATENCY STATE
+  int reset_assertions = 0;
+  real reset_activity_time = 0.0;
+  logic [1:0] ctrl_hw = 2'b00;      // CTRL as last written or reset
+  real ctrl_write_time = 0.0;
+  real status_write_time = 0.0;
+  real cfg_write_time = 0.0;
+  int thr_last_end = -1000;         // hclk edge that ended the data phase of the last THR access
+  bit thr_last_clean = 1'b0;
+  int thr_count [2][3];             // read or write, alone, behind a THR access, meeting the copy
+  int thr_low [2][3];
+  int thr_high [2][3];
+  int thr_exempt = 0;
+  real copy_starts [$];
+  real t0_start_time = 0.0;
+  int swaps = 0;
+  bit mf_ready_seen = 1'b0;
+  bit cm_ready_seen = 1'b0;
+  real event_te [$];
+  int event_edge [$];               // hclk edges before the clk edge that took the beat
+  bit irq_history [256];
+  int irq_next = 0;
+  int irq_count [4];
+  int irq_low [4];
+  int irq_high [4];
+  int irq_skipped [5];              // reset, register write, disabled, crossing busy, irq already high
+
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
     $finish;
+  endtask
+
+  function automatic int hclk_edges_at(input real moment);
+    return hclk_count + ((hclk_rise_time + 2.0 * HCLK_HALF <= moment) ? 1 : 0);
+  endfunction
+
+  function automatic int event_delay(input int kind);
+    return kind == DONE ? 1 : kind == PAIR_ERR ? 3 : 2;
+  endfunction
+
+  // THR WAIT STATES
+  task automatic check_thr_waits(input bit write, input logic [11:0] address, input int first_edge, input real first_time,
+                                 input int waits, input int response, input bit clean_start);
+    int gap;
+    int low;
+    int high;
+    int group;
+    bit copy;
+    real end_time;
+    string access;
+    string note;
+    if (!address[11] || address[1:0] != 2'b00) return;
+    if (response != OKAY || !clean_start || !rst_n || !hresetn) begin
+      thr_exempt++;
+      thr_last_clean = 1'b0;
+      thr_last_end = first_edge + waits + 1;
+      return;
+    end
+
+    end_time = first_time + 2.0 * HCLK_HALF * (waits + 1);
+    copy = 1'b0;
+    foreach (copy_starts[i]) begin
+      if (copy_starts[i] < end_time && copy_starts[i] + COPY_CYCLES * period_ns > first_time) copy = 1'b1;
+    end
+    gap = first_edge - thr_last_end;
+    low = write ? THR_WRITE_MIN : THR_READ_MIN;
+    high = write ? THR_WRITE_MAX : THR_READ_MAX;
+    if (gap < THR_RETURN_MAX) high += THR_RETURN_MAX - gap;
+    if (gap < THR_RETURN_MIN && thr_last_clean) low += THR_RETURN_MIN - gap;
+    if (copy) high += THR_COPY_MORE;
+    if (waits < low || waits > high) begin
+      access = "read";
+      if (write) access = "write";
+      note = "";
+      if (copy) note = ", meeting the copy";
+      fail($sformatf("THR %s of word %0d waited %0d cycles, bounds %0d to %0d (%0d cycles after the last THR access%s)",
+                     access, address[10:2], waits, low, high, gap, note));
+    end
+
+    group = copy ? 2 : gap < THR_RETURN_MAX ? 1 : 0;
+    if (thr_count[write][group] == 0 || waits < thr_low[write][group]) thr_low[write][group] = waits;
+    if (thr_count[write][group] == 0 || waits > thr_high[write][group]) thr_high[write][group] = waits;
+    thr_count[write][group]++;
+    thr_last_clean = 1'b1;
+    thr_last_end = first_edge + waits + 1;
+  endtask
+
+  task automatic print_thr_waits();
+    string line;
+    string access [2] = '{"read", "write"};
+    string group_name [3] = '{"alone", "behind a THR access", "meeting the copy"};
+    line = "";
+    for (int write = 1; write >= 0; write--) begin
+      for (int group = 0; group < 3; group++) begin
+        line = {line, $sformatf(" %s %s %0d", access[write], group_name[group], thr_count[write][group])};
+        if (thr_count[write][group] > 0) line = {line, $sformatf(" (%0d to %0d)", thr_low[write][group], thr_high[write][group])};
+        line = {line, ","};
+      end
+    end
+    $display("THR wait states:%s %0d exempt (reset or ERROR)", line, thr_exempt);
   endtask
 
   // AHB-LITE MASTER
@@ -209,6 +333,10 @@ module csd_tb;
                               input logic [31:0] wdata, input bit allow_wait,
                               output logic [31:0] rdata, output int response);
     int waits;
+    int first_edge;
+    real first_time;
+    bit clean_start;
+    int resets_before;
     waits = 0;
     rdata = '0;
     response = OKAY;
@@ -217,6 +345,8 @@ module csd_tb;
       return;
     end
     if (!hreadyout) fail($sformatf("hreadyout low before the access to 0x%03h", address));
+    resets_before = reset_assertions;
+    clean_start = rst_n;
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = address;
@@ -224,6 +354,8 @@ module csd_tb;
     hsize = size;
 
     @(hclk_fell);
+    first_edge = hclk_count;
+    first_time = hclk_rise_time;
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
@@ -233,6 +365,7 @@ module csd_tb;
       if (!hresetn) begin
         response = ABORT;
         ahb_end_time = $realtime;
+        if (size == 3'd2) check_thr_waits(write, address, first_edge, first_time, waits, response, 1'b0);
         return;
       end
       if (hreadyout && !hresp) begin
@@ -245,6 +378,7 @@ module csd_tb;
         if (!hresetn) begin
           response = ABORT;
           ahb_end_time = $realtime;
+          if (size == 3'd2) check_thr_waits(write, address, first_edge, first_time, waits, response, 1'b0);
           return;
         end
         if (!(hreadyout && hresp)) fail($sformatf("ERROR response at 0x%03h is not two cycles", address));
@@ -257,6 +391,17 @@ module csd_tb;
       @(hclk_fell);
     end
     ahb_end_time = $realtime;
+
+    if (size == 3'd2) check_thr_waits(write, address, first_edge, first_time, waits, response,
+                                      clean_start && reset_assertions == resets_before);
+    if (write && response == OKAY) begin
+      if (address == ADDR_CTRL) begin
+        ctrl_hw = wdata[1:0];
+        ctrl_write_time = ahb_end_time + HCLK_HALF;
+      end
+      if (address == ADDR_STATUS) status_write_time = ahb_end_time + HCLK_HALF;
+      if (address == ADDR_CFG) cfg_write_time = ahb_end_time + HCLK_HALF;
+    end
   endtask
 
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
@@ -286,10 +431,15 @@ module csd_tb;
   endtask
 
   // STATUS MODEL
+  // Called in the cycle that takes the beat, so the clk edge that takes it is half a period later.
   task automatic log_event(input int kind);
+    real taken;
+    taken = $realtime + period_ns / 2.0;
     event_kind.push_back(kind);
     event_time.push_back($realtime);
     event_weak.push_back(1'b0);
+    event_te.push_back(taken);
+    event_edge.push_back(hclk_edges_at(taken));
   endtask
 
   // An event shortly before rst_n may be lost with the clk side of its crossing.
@@ -394,6 +544,9 @@ module csd_tb;
     hreset_release_time = 1.0e12;
     ctrl_mirror = 2'b00;
     cfg_mirror = 5'd16;
+    ctrl_hw = 2'b00;
+    reset_assertions++;
+    reset_activity_time = $realtime;
 
     // irq must fall with the asynchronous assertion, not at the next hclk edge. At power-up
     // hresetn has no falling edge, so the flops clear only at the first hclk edge.
@@ -411,6 +564,7 @@ module csd_tb;
   task automatic hreset_end();
     hresetn = 1'b1;
     hreset_release_time = $realtime;
+    reset_activity_time = $realtime;
     for (int kind = 0; kind < 4; kind++) begin
       clear_lo[kind] = hreset_assert_time - SETTLE_NS;
       clear_hi[kind] = hreset_release_time + SETTLE_NS;
@@ -430,6 +584,8 @@ module csd_tb;
     rst_fall_time = $realtime;
     rst_rise_time = 1.0e12;
     clk_resets++;
+    reset_assertions++;
+    reset_activity_time = $realtime;
     weaken_recent_events();
     frame_count = '{0, 0};
     dropping = '{1'b0, 1'b0};
@@ -475,7 +631,10 @@ module csd_tb;
     if (traffic_on && !loose) next = !case_reset_active(cycle - traffic_base);
     else next = rst_n_request;
     if (!next && rst_n) clk_reset_asserted();
-    if (next && !rst_n) rst_rise_time = $realtime;
+    if (next && !rst_n) begin
+      rst_rise_time = $realtime;
+      reset_activity_time = $realtime;
+    end
     rst_n = next;
   endtask
 
@@ -547,7 +706,8 @@ module csd_tb;
     bit taken;
     string name;
     name = stream == 0 ? "mf" : "cm";
-    offered = stream_index[stream] < stream_count[stream] && t >= stream_offer[stream];
+    offered = stream_index[stream] < stream_count[stream] && t >= stream_offer[stream] &&
+              (hold_beat[stream] < 0 || stream_index[stream] < hold_beat[stream]);
     word = offered ? beat_word(stream, stream_index[stream]) : '0;
     if (stream == 0) begin
       mf_valid = offered;
@@ -614,7 +774,7 @@ module csd_tb;
     bit level;
     bit taken;
     logic [63:0] expected_data;
-    logic [12:0] header;
+    logic [13:0] header;
     if (loose) level = res_ready_request && !(hold_last && res_valid && res_last);
     else level = ready_level();
     res_ready = level;
@@ -645,8 +805,15 @@ module csd_tb;
         if (records_done >= loose_headers.size()) fail("result record with no burst sent");
         header = loose_headers[records_done];
         expected_data = record_beat == 0 ? {32'd0, 3'd0, header[12:8], header[7:0], 16'd0} : 64'd0;
-        if (res_data !== expected_data)
+        if (header[13]) begin
+          if (record_beat == 0) begin
+            if (res_data[31:16] !== expected_data[31:16])
+              fail($sformatf("record %0d starts with %016h, expected header %04h", records_done, res_data, expected_data[31:16]));
+            loose_mask = res_data[15:0];
+          end
+        end else if (res_data !== expected_data) begin
           fail($sformatf("beat %0d of record %0d is %016h, expected %016h", record_beat, records_done, res_data, expected_data));
+        end
       end
       record_beat++;
       if (res_last) record_end(t);
@@ -684,9 +851,89 @@ module csd_tb;
       drive_reset();
       #(period_ns * 0.25);
       check_reset_outputs();
+      watch_swap();
       if (traffic_on) traffic_step(cycle - traffic_base);
     end
   end
+
+  // SWAP AND EVENT WATCH
+  // Both readies rise together only in T0 + 1, apart from the release of rst_n.
+  task automatic watch_swap();
+    if (rst_n && reset_phase > ready_delay() && mf_ready && cm_ready && !mf_ready_seen && !cm_ready_seen) begin
+      swaps++;
+      t0_start_time = $realtime - 1.5 * period_ns;
+      copy_starts.push_back(t0_start_time + COPY_FIRST * period_ns);
+      if (copy_starts.size() > 8) void'(copy_starts.pop_front());
+    end
+    mf_ready_seen = mf_ready;
+    cm_ready_seen = cm_ready;
+  endtask
+
+  // irq is checked for an event that meets nothing else: no reset, no CTRL or STATUS write, no other
+  // event that could hold the crossing, and irq low when the beat is taken.
+  task automatic check_event_irq(input int index);
+    int kind;
+    int delay;
+    int rise;
+    int reason;
+    real taken;
+    kind = event_kind[index];
+    delay = event_delay(kind);
+    taken = event_te[index];
+    reason = -1;
+    if (reset_activity_time > taken - SETTLE_NS || !rst_n || !hresetn) reason = 0;
+    else if (ctrl_write_time > taken - 20.0 || status_write_time > taken - 20.0) reason = 1;
+    else if (!(kind == DONE ? ctrl_hw[0] : ctrl_hw[1])) reason = 2;
+    else begin
+      foreach (event_te[i]) begin
+        if (i != index && event_te[i] > taken - EVENT_BUSY_NS && event_te[i] <= taken + 3.0 * period_ns) reason = 3;
+      end
+      if (reason < 0 && irq_history[event_edge[index] % 256]) reason = 4;
+    end
+    if (reason >= 0) begin
+      irq_skipped[reason]++;
+      return;
+    end
+
+    rise = 0;
+    for (int edge_number = 1; edge_number <= delay + EVENT_MAX + 1; edge_number++) begin
+      if (rise == 0 && irq_history[(event_edge[index] + edge_number) % 256]) rise = edge_number;
+    end
+    if (rise == 0)
+      fail($sformatf("irq not high %0d hclk edges after event %0d (STATUS bit %0d) taken at %0.3f ns", delay + EVENT_MAX + 1,
+                     index, kind, taken));
+    if (rise < delay + EVENT_MIN + 1)
+      fail($sformatf("irq rose %0d hclk edges after event %0d (STATUS bit %0d) taken at %0.3f ns, bounds %0d to %0d", rise,
+                     index, kind, taken, delay + EVENT_MIN + 1, delay + EVENT_MAX + 1));
+    if (irq_count[kind] == 0 || rise < irq_low[kind]) irq_low[kind] = rise;
+    if (irq_count[kind] == 0 || rise > irq_high[kind]) irq_high[kind] = rise;
+    irq_count[kind]++;
+  endtask
+
+  initial begin
+    forever begin
+      @(hclk_fell);
+      irq_history[hclk_count % 256] = irq;
+      while (irq_next < event_kind.size() &&
+             hclk_count >= event_edge[irq_next] + event_delay(event_kind[irq_next]) + EVENT_MAX + 1) begin
+        check_event_irq(irq_next);
+        irq_next++;
+      end
+    end
+  end
+
+  task automatic print_event_irq();
+    string line;
+    string bit_name [4] = '{"DONE", "MF_FRAME_ERR", "CM_FRAME_ERR", "PAIR_ERR"};
+    line = "";
+    for (int kind = 0; kind < 4; kind++) begin
+      line = {line, $sformatf(" %s %0d", bit_name[kind], irq_count[kind])};
+      if (irq_count[kind] > 0) line = {line, $sformatf(" (%0d to %0d)", irq_low[kind], irq_high[kind])};
+      line = {line, ","};
+    end
+    $display("irq edges after the event:%s not observable: %0d reset, %0d register write, %0d disabled, %0d busy, %0d irq high",
+             line, irq_skipped[0], irq_skipped[1], irq_skipped[2], irq_skipped[3], irq_skipped[4]);
+  endtask
 
   // POWER-UP
   task automatic power_up(input logic [4:0] max_codes, input logic [1:0] ctrl);
@@ -869,6 +1116,8 @@ module csd_tb;
 
     // figures
     $display("Activity: %s", activity());
+    print_thr_waits();
+    print_event_irq();
     $display("FIGURE burst_cycles %0d", burst_max);
     paired = 1'b0;
     worst_turnaround = 0;
@@ -911,7 +1160,7 @@ module csd_tb;
     for (int beat = 1; beat < MF_BEATS; beat++) mf_file[mf_base + beat] = {16'd0, 3'd0, beat == MF_BEATS - 1, 64'd0};
     cm_file[cm_base] = {16'd0, 4'd0, 56'd0, next_number};
     for (int beat = 1; beat < CM_BEATS; beat++) cm_file[cm_base + beat] = {16'd0, 3'd0, beat == CM_BEATS - 1, 64'd0};
-    loose_headers.push_back({sector, next_number});
+    loose_headers.push_back({1'b0, sector, next_number});
     stream_count[0] = mf_base + MF_BEATS;
     stream_count[1] = cm_base + CM_BEATS;
   endtask
@@ -985,6 +1234,330 @@ module csd_tb;
       fail($sformatf("THR read of word %0d with %s reset at +%0.1f ns returned 0x%08h, expected 0x%04h",
                      word, clk_domain ? "rst_n" : "hresetn", delay, rdata, thr_model[word]));
     end
+  endtask
+
+  // LATENCY SWEEPS
+  localparam logic [4:0] CFG_SECTOR = 5'd29;  // thresholds of 0, so a burst with signal on code 0 accepts it
+  localparam int COPY_WORDS = 480;            // written and read while a copy runs
+
+  int poll_set_edge [4];
+  int poll_irq_edge;
+  int sweep_count [5];                        // the four STATUS bits, then CM_FRAME_ERR behind MF_FRAME_ERR
+  int sweep_low [5];
+  int sweep_high [5];
+  int cfg_new_low [3];                        // per trial family: fewest clk edges that took the new value
+  int cfg_old_high [3];                       // and most that kept the old one
+  int cfg_new_count [3];
+  int cfg_old_count [3];
+
+  task automatic add_mf_frame(input logic [7:0] number, input logic [4:0] sector, input bit signal);
+    int base;
+    base = stream_count[0];
+    mf_file[base] = {16'd0, 4'd0, 51'd0, sector, number};
+    for (int beat = 1; beat < MF_BEATS; beat++)
+      mf_file[base + beat] = {16'd0, 3'd0, beat == MF_BEATS - 1, (signal && beat <= 22) ? 64'h00000FA0_00000FA0 : 64'd0};
+    stream_count[0] = base + MF_BEATS;
+  endtask
+
+  // Signal adds a diagonal of 16384 to R.
+  task automatic add_cm_frame(input logic [7:0] number, input bit signal);
+    int base;
+    int row;
+    logic [63:0] word;
+    base = stream_count[1];
+    cm_file[base] = {16'd0, 4'd0, 56'd0, number};
+    for (int beat = 1; beat < CM_BEATS; beat++) begin
+      row = (beat - 1) / 8;
+      word = 64'd0;
+      if (signal && row / 2 == (beat - 1) % 8) word = row % 2 == 0 ? 64'h00004000 : 64'h00004000_00000000;
+      cm_file[base + beat] = {16'd0, 3'd0, beat == CM_BEATS - 1, word};
+    end
+    stream_count[1] = base + CM_BEATS;
+  endtask
+
+  task automatic add_short_frame(input int stream);
+    int base;
+    base = stream_count[stream];
+    for (int beat = 0; beat < 12; beat++) begin
+      if (stream == 0) mf_file[base + beat] = {16'd0, 3'd0, beat == 11, 64'(beat)};
+      else cm_file[base + beat] = {16'd0, 3'd0, beat == 11, 64'(beat)};
+    end
+    stream_count[stream] = base + 12;
+    hold_beat[stream] = base + 11;
+  endtask
+
+  // A read whose address phase is sampled at edge k shows what STATUS held after edge k - 1.
+  task automatic poll_every_cycle(input int cycles);
+    logic [31:0] value;
+    for (int kind = 0; kind < 4; kind++) poll_set_edge[kind] = -1;
+    poll_irq_edge = -1;
+    for (int read = 0; read < cycles; read++) begin
+      read_ok(ADDR_STATUS, value);
+      for (int kind = 0; kind < 4; kind++) begin
+        if (value[kind] && poll_set_edge[kind] < 0) poll_set_edge[kind] = hclk_count - 1;
+      end
+      if (irq && poll_irq_edge < 0) poll_irq_edge = hclk_count;
+    end
+  endtask
+
+  task automatic measure_event(input int kind, input int first_index, input bit busy, inout string sweep);
+    int index;
+    int edges;
+    int low;
+    int high;
+    int group;
+    string note;
+    index = -1;
+    for (int i = first_index; i < event_kind.size(); i++) begin
+      if (index < 0 && event_kind[i] == kind) index = i;
+    end
+    if (index < 0) fail($sformatf("event sweep: no event of STATUS bit %0d logged", kind));
+    if (poll_set_edge[kind] < 0) fail($sformatf("event sweep: STATUS bit %0d not set while polling", kind));
+    edges = poll_set_edge[kind] - event_edge[index];
+    low = event_delay(kind) + EVENT_MIN;
+    high = event_delay(kind) + EVENT_MAX + (busy ? EVENT_BUSY_MORE : 0);
+    note = "";
+    if (busy) note = " behind another event";
+    if (edges < low || edges > high)
+      fail($sformatf("STATUS bit %0d set %0d hclk edges after the beat was taken at %0.3f ns, bounds %0d to %0d%s", kind, edges,
+                     event_te[index], low, high, note));
+    if (!busy && poll_irq_edge - event_edge[index] != edges + 1)
+      fail($sformatf("irq rose %0d hclk edges after the beat taken at %0.3f ns, STATUS bit %0d after %0d", poll_irq_edge - event_edge[index],
+                     event_te[index], kind, edges));
+    group = busy ? 4 : kind;
+    if (sweep_count[group] == 0 || edges < sweep_low[group]) sweep_low[group] = edges;
+    if (sweep_count[group] == 0 || edges > sweep_high[group]) sweep_high[group] = edges;
+    sweep_count[group]++;
+    sweep = {sweep, $sformatf(" %0d", edges)};
+  endtask
+
+  task automatic event_sweeps();
+    int first;
+    int target;
+    logic [7:0] number;
+    string sweep;
+
+    // DONE, the last result beat held and released at a step of 1.3 ns
+    ctrl_mirror = 2'b11;
+    write_ok(ADDR_CTRL, 32'h3);
+    sweep = "";
+    for (int trial = 0; trial < 20; trial++) begin
+      settle();
+      clear_status(4'b1111);
+      settle();
+      hold_last = 1'b1;
+      send_zero_burst();
+      wait (last_waiting);
+      @(hclk_fell);
+      first = event_kind.size();
+      fork
+        poll_every_cycle(30);
+        begin
+          repeat (trial % 5) @(posedge clk);
+          #(1.3 * trial);
+          hold_last = 1'b0;
+        end
+      join
+      measure_event(DONE, first, 1'b0, sweep);
+    end
+    $display("Event sweep, DONE (hclk edges to STATUS):%s", sweep);
+
+    // framing errors on the last beat of a short frame
+    for (int stream = 0; stream < 2; stream++) begin
+      sweep = "";
+      for (int trial = 0; trial < 12; trial++) begin
+        settle();
+        clear_status(4'b1111);
+        settle();
+        add_short_frame(stream);
+        wait (stream_index[stream] == hold_beat[stream]);
+        @(hclk_fell);
+        first = event_kind.size();
+        fork
+          poll_every_cycle(30);
+          begin
+            repeat (trial % 5) @(posedge clk);
+            #(1.7 * trial);
+            hold_beat[stream] = -1;
+          end
+        join
+        measure_event(stream == 0 ? MF_FRAME_ERR : CM_FRAME_ERR, first, 1'b0, sweep);
+      end
+      $display("Event sweep, %s (hclk edges to STATUS):%s", stream == 0 ? "MF" : "CM", sweep);
+    end
+
+    // CM_FRAME_ERR 0 to 11 clk cycles behind MF_FRAME_ERR, so that it can find the crossing busy
+    sweep = "";
+    for (int trial = 0; trial < 12; trial++) begin
+      settle();
+      clear_status(4'b1111);
+      settle();
+      add_short_frame(0);
+      add_short_frame(1);
+      wait (stream_index[0] == hold_beat[0] && stream_index[1] == hold_beat[1]);
+      @(hclk_fell);
+      first = event_kind.size();
+      fork
+        poll_every_cycle(40);
+        begin
+          #(0.9 * trial);
+          hold_beat[0] = -1;
+          repeat (trial) @(posedge clk);
+          hold_beat[1] = -1;
+        end
+      join
+      measure_event(MF_FRAME_ERR, first, 1'b0, sweep);
+      measure_event(CM_FRAME_ERR, first, 1'b1, sweep);
+    end
+    $display("Event sweep, MF_FRAME_ERR and CM_FRAME_ERR behind it (hclk edges to STATUS):%s", sweep);
+
+    // PAIR_ERR: the mf frame is one burst older and is dropped, and the cm frame then pairs with the next mf frame
+    sweep = "";
+    for (int trial = 0; trial < 10; trial++) begin
+      settle();
+      clear_status(4'b1111);
+      settle();
+      number = next_number + 8'd1;
+      add_cm_frame(number + 8'd1, 1'b0);
+      add_mf_frame(number, 5'(trial), 1'b0);
+      hold_beat[0] = stream_count[0] - 1;
+      next_number = number + 8'd1;
+      wait (stream_index[0] == hold_beat[0] && stream_index[1] == stream_count[1]);
+      @(hclk_fell);
+      first = event_kind.size();
+      fork
+        poll_every_cycle(30);
+        begin
+          repeat (trial % 5) @(posedge clk);
+          #(2.3 * trial);
+          hold_beat[0] = -1;
+        end
+      join
+      measure_event(PAIR_ERR, first, 1'b0, sweep);
+      target = records_done + 1;
+      add_mf_frame(next_number, 5'(trial), 1'b0);
+      loose_headers.push_back({1'b0, 5'(trial), next_number});
+      wait (records_done == target);
+      @(hclk_fell);
+    end
+    $display("Event sweep, PAIR_ERR (hclk edges to STATUS):%s", sweep);
+    settle();
+    clear_status(4'b1111);
+    settle();
+  endtask
+
+  // One CFG write of 0 over an old value of 16, against a T0 a given time after the write starts. Family 0 writes
+  // in the first cycle after hresetn, family 1 in the second, family 2 at a free-running phase of the mirror.
+  task automatic cfg_trial(input int family, input int shift, input real lead, inout string sweep);
+    int target;
+    int swaps_before;
+    real written;
+    int edges;
+    bit took_new;
+    next_number = next_number + 8'd1;
+    add_mf_frame(next_number, CFG_SECTOR, 1'b1);
+    add_cm_frame(next_number, 1'b1);
+    loose_headers.push_back({1'b1, CFG_SECTOR, next_number});
+    hold_beat[0] = stream_count[0] - 1;
+    target = records_done + 1;
+    wait (stream_index[0] == hold_beat[0] && stream_index[1] == stream_count[1]);
+    repeat (shift) @(posedge clk);
+    @(hclk_fell);
+    if (family < 2) begin
+      hreset_pulse();
+      if (family == 1) @(hclk_fell);
+    end else begin
+      write_ok(ADDR_CFG, 32'h10);
+      repeat (30) @(hclk_fell);
+    end
+    swaps_before = swaps;
+    fork
+      write_ok(ADDR_CFG, 32'h0);
+      begin
+        #(lead);
+        hold_beat[0] = -1;
+      end
+    join
+    written = cfg_write_time;
+    cfg_mirror = 5'd0;
+    wait (records_done == target);
+    @(hclk_fell);
+    if (swaps != swaps_before + 1) fail($sformatf("CFG trial: %0d swaps seen, expected one", swaps - swaps_before));
+
+    // T0 starts at a clk edge and no clk edge meets an hclk edge, so this counts the clk edges after the write.
+    edges = int'($ceil((t0_start_time - written) / period_ns));
+    took_new = loose_mask == 16'd0;
+    if (edges >= CFG_EDGES_MAX && !took_new)
+      fail($sformatf("CFG write not taken by a T0 at clk edge %0d after it (%0.3f ns), bound %0d", edges, t0_start_time - written,
+                     CFG_EDGES_MAX));
+    if (edges < CFG_EDGES_MIN && took_new)
+      fail($sformatf("CFG write taken by a T0 at clk edge %0d after it (%0.3f ns), bound %0d", edges, t0_start_time - written,
+                     CFG_EDGES_MIN));
+    if (took_new) begin
+      if (cfg_new_count[family] == 0 || edges < cfg_new_low[family]) cfg_new_low[family] = edges;
+      cfg_new_count[family]++;
+    end else begin
+      if (cfg_old_count[family] == 0 || edges > cfg_old_high[family]) cfg_old_high[family] = edges;
+      cfg_old_count[family]++;
+    end
+    sweep = {sweep, $sformatf(" %0d:%0b", edges, took_new)};
+  endtask
+
+  task automatic cfg_sweeps();
+    string sweep;
+    for (int word = 16 * CFG_SECTOR; word < 16 * CFG_SECTOR + 16; word++) begin
+      thr_model[word] = 16'd0;
+      write_ok(ADDR_THR + 12'(4 * word), 32'h0);
+    end
+    for (int family = 0; family < 3; family++) begin
+      sweep = "";
+      for (int trial = 0; trial < (family == 0 ? 20 : family == 1 ? 40 : 12); trial++)
+        cfg_trial(family, trial % 10, family == 0 ? 16.0 + 1.2 * trial : family == 1 ? 106.0 + 0.45 * trial : 10.0 + 11.0 * trial, sweep);
+      $display("CFG sweep, family %0d (clk edges from the write to T0 : new value taken):%s", family, sweep);
+    end
+    write_ok(ADDR_CTRL, 32'h1);
+    ctrl_mirror = 2'b01;
+    write_ok(ADDR_CFG, 32'h5);
+    cfg_mirror = 5'd5;
+  endtask
+
+  // THR accesses back to back while a burst starts, so that some meet its threshold copy
+  task automatic copy_sweep();
+    int target;
+    int word;
+    for (int trial = 0; trial < 80; trial++) begin
+      send_zero_burst();
+      hold_beat[0] = stream_count[0] - 1;
+      target = records_done + 1;
+      wait (stream_index[0] == hold_beat[0] && stream_index[1] == stream_count[1]);
+      @(hclk_fell);
+      fork
+        begin
+          #(60.0 + 2.5 * trial);
+          hold_beat[0] = -1;
+        end
+        for (int access = 0; access < 12; access++) begin
+          word = COPY_WORDS + (access + trial) % 16;
+          if ((access + trial) % 2 == 0) begin
+            thr_model[word] = thr_model[word] ^ 16'(16'h1111 * (trial + 1));
+            write_ok(ADDR_THR + 12'(4 * word), {16'd0, thr_model[word]});
+          end else begin
+            expect_read(ADDR_THR + 12'(4 * word), {16'd0, thr_model[word]}, "THR read near a copy");
+          end
+        end
+      join
+      wait (records_done == target);
+      @(hclk_fell);
+    end
+  endtask
+
+  task automatic print_sweeps();
+    $display("Event sweeps (hclk edges to STATUS): DONE %0d to %0d, MF_FRAME_ERR %0d to %0d, CM_FRAME_ERR %0d to %0d, PAIR_ERR %0d to %0d, behind another event %0d to %0d",
+             sweep_low[0], sweep_high[0], sweep_low[1], sweep_high[1], sweep_low[2], sweep_high[2], sweep_low[3], sweep_high[3],
+             sweep_low[4], sweep_high[4]);
+    for (int family = 0; family < 3; family++)
+      $display("CFG family %0d: new value taken %0d times, from clk edge %0d; old value kept %0d times, up to clk edge %0d", family,
+               cfg_new_count[family], cfg_new_low[family], cfg_old_count[family], cfg_old_high[family]);
   endtask
 
   task automatic run_register_tests();
@@ -1304,10 +1877,18 @@ module csd_tb;
     if (value != bursts_before + 1) fail($sformatf("BURSTS %0d after a burst in test mode, %0d before", value, bursts_before));
     test_mode = 1'b0;
 
+    // LATENCY SWEEPS
+    event_sweeps();
+    cfg_sweeps();
+    copy_sweep();
+    print_sweeps();
+
     // FINAL CHECKS
     expect_read(ADDR_CFG, {27'd0, cfg_mirror}, "CFG at the end of the run");
     check_table("table at the end of the run");
     $display("Activity: %s", activity());
+    print_thr_waits();
+    print_event_irq();
     for (int domain = 0; domain < 2; domain++) begin
       for (int write = 0; write < 2; write++) begin
         $display("Crossing trials, %s during a THR %s: %0d OKAY, %0d ERROR, %0d abandoned", domain ? "rst_n" : "hresetn",
@@ -1330,6 +1911,7 @@ module csd_tb;
   //   R10  thresholds rewritten during a burst: thr_cfg
   //   sector index from the mf header: every result record, most varied in random and workload
   //   pairing after framing errors and mid-frame resets: framing and reset_clk
+  //   crossing latencies: THR wait states and irq in every run, STATUS, CFG and copy sweeps in ahb
   //   threshold table through both resets: reset_clk, reset_ahb and ahb (full read-back)
   //   order nibbles of set sizes 10 to 14, rst_n in the last read of a pass: pass_end
   //   rst_n release in test mode: ahb
@@ -1340,6 +1922,7 @@ module csd_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns != BOUNDS_PERIOD_NS) fail($sformatf("latency bounds hold for a clk period of %0.3f ns, not %0.3f", BOUNDS_PERIOD_NS, period_ns));
     for (int passes = 0; passes <= 16; passes++) length_by_passes[passes] = -1;
     watchdog_ns = 3.0e6;
     if (test_name != "ahb") begin
