@@ -134,38 +134,41 @@ $(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.odb
 # targets without -j.
 VIEWS_DB ?= $(FLOW_BUILD)/9_final.odb
 VIEWS ?= $(FLOW_BUILD)/views
+VIEW_LOGS ?= $(FLOW_BUILD)/logs
 VIEW_CORNERS = slow fast typ
 VIEW_RUN = VIEW_DB=$(VIEWS_DB) VIEW_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl
 
-.PHONY: views
-views: $(FLOW_BUILD)/9_final.gds $(VIEWS)/csd.lef $(VIEWS)/csd.v $(VIEWS)/csd_func.sdc $(VIEWS)/csd_shift.sdc \
+.PHONY: views view-files
+views: $(FLOW_BUILD)/9_final.gds view-files
+
+view-files: $(VIEWS)/csd.lef $(VIEWS)/csd.v $(VIEWS)/csd_func.sdc $(VIEWS)/csd_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/csd_$(corner).spef $(VIEWS)/csd_$(corner).lib)
 
 $(VIEWS)/csd.lef: $(VIEWS_DB) flow/views.tcl
-	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW=lef $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_lef.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_lef.log; exit 1; }
-	grep '^views:' $(FLOW_BUILD)/logs/views_lef.log
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=lef $(VIEW_RUN) > $(VIEW_LOGS)/views_lef.log 2>&1 || { tail -n 30 $(VIEW_LOGS)/views_lef.log; exit 1; }
+	grep '^views:' $(VIEW_LOGS)/views_lef.log
 
 $(VIEWS)/csd.v $(VIEWS)/csd_lvs.v &: $(VIEWS_DB) flow/views.tcl
-	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW=verilog $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_verilog.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_verilog.log; exit 1; }
-	grep '^views:' $(FLOW_BUILD)/logs/views_verilog.log
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=verilog $(VIEW_RUN) > $(VIEW_LOGS)/views_verilog.log 2>&1 || { tail -n 30 $(VIEW_LOGS)/views_verilog.log; exit 1; }
+	grep '^views:' $(VIEW_LOGS)/views_verilog.log
 
 $(VIEWS)/csd_%.spef: $(VIEWS_DB) flow/views.tcl
-	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW=spef CORNER=$* $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_spef_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_spef_$*.log; exit 1; }
-	grep '^views:' $(FLOW_BUILD)/logs/views_spef_$*.log
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=spef CORNER=$* $(VIEW_RUN) > $(VIEW_LOGS)/views_spef_$*.log 2>&1 || { tail -n 30 $(VIEW_LOGS)/views_spef_$*.log; exit 1; }
+	grep '^views:' $(VIEW_LOGS)/views_spef_$*.log
 
 $(VIEWS)/csd_%.lib: $(VIEWS)/csd_%.spef flow/views.tcl $(CONSTRAINTS)
-	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW=lib CORNER=$* $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_lib_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_lib_$*.log; exit 1; }
-	grep '^views:' $(FLOW_BUILD)/logs/views_lib_$*.log
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=lib CORNER=$* $(VIEW_RUN) > $(VIEW_LOGS)/views_lib_$*.log 2>&1 || { tail -n 30 $(VIEW_LOGS)/views_lib_$*.log; exit 1; }
+	grep '^views:' $(VIEW_LOGS)/views_lib_$*.log
 
 # Constraints are written at the slow corner, which picks the reference pins of the port budgets.
 $(VIEWS)/csd_%.sdc: $(VIEWS)/csd_slow.spef flow/views.tcl constraints/csd_%.sdc constraints/csd_common.tcl
-	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW=sdc MODE=$* CORNER=slow $(VIEW_RUN) > $(FLOW_BUILD)/logs/views_sdc_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/views_sdc_$*.log; exit 1; }
-	grep '^views:' $(FLOW_BUILD)/logs/views_sdc_$*.log
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=sdc MODE=$* CORNER=slow $(VIEW_RUN) > $(VIEW_LOGS)/views_sdc_$*.log 2>&1 || { tail -n 30 $(VIEW_LOGS)/views_sdc_$*.log; exit 1; }
+	grep '^views:' $(VIEW_LOGS)/views_sdc_$*.log
 
 # IR-DROP FEED POINTS
 # The committed signoff/csd_power.toml comes from this target. TopMetal2 pitch in um.
@@ -227,7 +230,14 @@ scan-shift-selftest:
 
 own-checks: xcheck check-floorplan check-clocks scan-shift
 
-# The full sign-off: every stage to GDS, the command in both modes, then our own checks.
+# The full sign-off of both revisions: every stage to GDS, the command in both modes, then
+# our own checks. A failing verdict of the base revision does not stop the change order,
+# which is built on the base's final database either way, but make fails at the end.
 signoff: $(FLOW_BUILD)/9_final.gds views
-	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+include eco/eco.mk

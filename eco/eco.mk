@@ -9,7 +9,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_THREADS ?= 4
 ECO_RUN = ECO_THREADS=$(ECO_THREADS) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_BUILD)/1_synth.v $(OPENROAD)
 
-.PHONY: eco-src eco-synth eco-count eco-patch eco eco-signoff eco-frozen eco-frozen-selftest eco-scan-shift
+.PHONY: eco-src eco-synth eco-count eco-patch eco eco-views eco-signoff eco-frozen eco-frozen-selftest eco-scan-shift
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -55,6 +55,9 @@ $(ECO_BUILD)/patch_ports.tcl: $(ECO_START) $(ECO_BUILD)/1_synth.v eco/patch.tcl 
 	grep '^patch:' $(ECO_BUILD)/logs/patch.log
 
 # ECO AND FINAL STAGE
+# The synthesis above runs make again with the change order's build folder as the flow's,
+# where these rules would meet the base revision's rules of the same names.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/patch_ports.tcl eco/eco.tcl eco/netlist.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(ECO_RUN) eco/eco.tcl > $(ECO_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(ECO_BUILD)/logs/8_eco.log | grep -v 'scan after'
@@ -75,13 +78,24 @@ $(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/9_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_BUILD)/logs/9_gds.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/9_gds.log; exit 1; }
 	! grep -q 'ERROR' $(ECO_BUILD)/logs/9_gds.log
 
+endif
+
 eco: eco-count $(ECO_BUILD)/9_final.gds
 
 # SIGN-OFF
 # The sign-off command on the change order's configuration, then our own checks.
-eco-signoff: eco
-	signoff run signoff/csd_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd_eco
-	$(MAKE) --no-print-directory eco-frozen eco-scan-shift
+eco-signoff: eco eco-views
+	status=0; \
+	signoff run signoff/csd_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd_eco || status=1; \
+	$(MAKE) --no-print-directory eco-frozen || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-selftest || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# The base revision's view rules on the change order's final database.
+eco-views: $(ECO_BUILD)/9_final.gds
+	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_BUILD)/9_final.odb VIEWS=$(ECO_BUILD)/views VIEW_LOGS=$(ECO_BUILD)/logs view-files
 
 # Every cell outside u_select, every macro and clock tree cell as in the start, and no clock
 # net over 8 sinks.
