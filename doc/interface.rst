@@ -155,6 +155,11 @@ offset      name         access  reset       fields
 - Register accesses have no wait state. THR accesses cross to the clk domain
   and complete there, so the data phase is extended until the clk side has
   done the access (wait states below).
+- ``hrdata`` takes a new value only in the last data-phase cycle of a read
+  that ends with OKAY, register and THR reads alike, and holds it until the
+  next such read. It is zero while ``hresetn`` is asserted and until the
+  first read after it, and writes, wait states, ERROR responses (such as that
+  of a THR read cut by ``rst_n``) and idle cycles leave it unchanged.
 
 Crossing latencies
 ------------------
@@ -280,4 +285,6 @@ Integration
   pairing is by burst number.
 - The threshold table must be written after power-up, before the first burst.
   It survives both resets.
-- ``scan_out`` is low in functional mode.
+- ``scan_out`` carries no meaning in functional mode. The RTL ties it low,
+  and once the chains are stitched each bit follows the last flop of its
+  chain.

@@ -935,6 +935,68 @@ module csd_tb;
              line, irq_skipped[0], irq_skipped[1], irq_skipped[2], irq_skipped[3], irq_skipped[4]);
   endtask
 
+  // HRDATA BETWEEN READS
+  // The bus is sampled 50 ps ahead of each rising hclk edge, when both the inputs driven at the falling
+  // edge and the outputs of the last rising edge have settled.
+  localparam int HELD_RESET = 0;
+  localparam int HELD_IDLE = 1;
+  localparam int HELD_WRITE = 2;
+  localparam int HELD_READ_WAIT = 3;
+  localparam int HELD_ERROR = 4;
+
+  logic [31:0] hrdata_held = '0;
+  string hrdata_source = "hresetn";
+  bit read_phase = 1'b0;
+  bit write_phase = 1'b0;
+  int held_cycles [5] = '{0, 0, 0, 0, 0};
+  int reads_completed = 0;
+
+  task automatic check_hrdata();
+    int kind;
+    string kind_name [5] = '{"with hresetn low", "in an idle cycle", "in the data phase of a write", "in a read wait state",
+                             "in an ERROR response"};
+    if (!hresetn) begin
+      hrdata_held = '0;
+      hrdata_source = "hresetn";
+      read_phase = 1'b0;
+      write_phase = 1'b0;
+      kind = HELD_RESET;
+    end else if (read_phase && hready && !hresp) begin
+      hrdata_held = hrdata;
+      hrdata_source = $sformatf("the read that completed at %0.2f ns", $realtime);
+      reads_completed++;
+      kind = -1;
+    end else begin
+      kind = hresp ? HELD_ERROR : read_phase ? HELD_READ_WAIT : write_phase ? HELD_WRITE : HELD_IDLE;
+    end
+
+    if (kind >= 0) begin
+      if (hrdata !== hrdata_held)
+        fail($sformatf("hrdata is 0x%08h %s at %0.2f ns, expected 0x%08h from %s", hrdata, kind_name[kind],
+                       $realtime, hrdata_held, hrdata_source));
+      held_cycles[kind]++;
+    end
+
+    if (hresetn && hready) begin
+      read_phase = hsel && htrans[1] && !hwrite;
+      write_phase = hsel && htrans[1] && hwrite;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(hclk_fell);
+      #(HCLK_HALF - 0.05);
+      check_hrdata();
+    end
+  end
+
+  task automatic print_hrdata();
+    $display("hrdata held between reads: %0d idle, %0d write, %0d read wait, %0d ERROR and %0d hresetn cycles, %0d reads",
+             held_cycles[HELD_IDLE], held_cycles[HELD_WRITE], held_cycles[HELD_READ_WAIT], held_cycles[HELD_ERROR],
+             held_cycles[HELD_RESET], reads_completed);
+  endtask
+
   // POWER-UP
   task automatic power_up(input logic [4:0] max_codes, input logic [1:0] ctrl);
     rst_n_request = 1'b0;
@@ -1118,6 +1180,7 @@ module csd_tb;
     $display("Activity: %s", activity());
     print_thr_waits();
     print_event_irq();
+    print_hrdata();
     $display("FIGURE burst_cycles %0d", burst_max);
     paired = 1'b0;
     worst_turnaround = 0;
@@ -1889,6 +1952,7 @@ module csd_tb;
     $display("Activity: %s", activity());
     print_thr_waits();
     print_event_irq();
+    print_hrdata();
     for (int domain = 0; domain < 2; domain++) begin
       for (int write = 0; write < 2; write++) begin
         $display("Crossing trials, %s during a THR %s: %0d OKAY, %0d ERROR, %0d abandoned", domain ? "rst_n" : "hresetn",
@@ -1912,6 +1976,7 @@ module csd_tb;
   //   sector index from the mf header: every result record, most varied in random and workload
   //   pairing after framing errors and mid-frame resets: framing and reset_clk
   //   crossing latencies: THR wait states and irq in every run, STATUS, CFG and copy sweeps in ahb
+  //   hrdata held between reads: every hclk cycle of every run
   //   threshold table through both resets: reset_clk, reset_ahb and ahb (full read-back)
   //   order nibbles of set sizes 10 to 14, rst_n in the last read of a pass: pass_end
   //   rst_n release in test mode: ahb
