@@ -89,7 +89,8 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_grt.odb flow/setup.tcl flow/detail_ro
 
 # ECO
 # The last timing misses are repaired on the routed database with its extracted parasitics,
-# in two rounds: the second one sees the wires that the first one routed again.
+# in two rounds: the second one sees the wires that the first one routed again, and places
+# its cells by rule rather than through the resizer.
 $(FLOW_BUILD)/%_slow.spef $(FLOW_BUILD)/%_fast.spef &: $(FLOW_BUILD)/%.odb flow/setup.tcl flow/extract.tcl
 	EXTRACT_DB=$* $(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/$*_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$*_extract.log; exit 1; }
 	grep '^extract:' $(FLOW_BUILD)/logs/$*_extract.log
@@ -97,11 +98,11 @@ $(FLOW_BUILD)/%_slow.spef $(FLOW_BUILD)/%_fast.spef &: $(FLOW_BUILD)/%.odb flow/
 .SECONDARY: $(foreach stage,8_route 8_eco1,$(FLOW_BUILD)/$(stage)_slow.spef $(FLOW_BUILD)/$(stage)_fast.spef)
 
 $(FLOW_BUILD)/8_eco1.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRAINTS)
-	ECO_IN=8_route ECO_OUT=8_eco1 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco1.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco1.log; exit 1; }
+	ECO_MODE=repair ECO_IN=8_route ECO_OUT=8_eco1 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco1.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco1.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco1.log
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco1_slow.spef flow/eco.tcl $(CONSTRAINTS)
-	ECO_IN=8_eco1 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
+	ECO_MODE=targeted ECO_IN=8_eco1 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco.log
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)

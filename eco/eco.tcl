@@ -28,8 +28,8 @@ foreach region [$block getRegions] {
     foreach inst [$candidate getInsts] {
       if {[string match u_select/* [$inst getName]]} {
         set group $candidate
+        break
       }
-      break
     }
   }
   if {$group ne "NULL"} {

@@ -3,6 +3,10 @@ set ::clock_tree_built 1
 set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
 open_stage build/csd/$stage_in.odb
+
+# The estimator is set up by one estimate of every net, which the extracted parasitics then
+# replace. Without it, estimating a single net crashes when the resizer has not run first.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner build/csd/${stage_in}_$corner.spef
 }
@@ -27,101 +31,160 @@ remove_fillers
 set before [placement_snapshot]
 global_route -start_incremental
 
-# USEFUL SKEW
-# Where a failing path's capture clock arrives more than 0.15 ns before its launch clock, the
-# capture register's leaf gets one buffer ahead of its sinks, provided that every path
-# launched from that leaf keeps 0.25 ns in hand. In run 15 the data-gated registers of u_corr
-# were clocked up to 0.6 ns before the free registers that feed them.
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# Nets that repair changes get the calibrated placement estimate, and every other net keeps
+# its extracted parasitics. Without a source the resizer saw its new nets without wire, and
+# run 15's first round hung 0.32 pF on a sg13g2_buf_1 (1.99 ns slew, -0.789 ns after extraction).
+est::set_parasitics_src placement
+
+# CELL BEFORE A PIN
+# Skew, hold and slew cells are placed by rule: one cell between a net and one of its loads,
+# beside that load, with both nets estimated again.
+proc insert_before {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block $master $name]
+  if {$cell eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$net getSigType]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $branch
+  $iterm connect $branch
+  set box [$iterm getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  est::estimate_parasitic_net [get_nets [$branch getName]]
 }
 
-proc clock_pin {cell} {
+proc db_iterm {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+proc pin_of {cell name} {
   foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
+    if {[get_property $pin lib_pin_name] eq $name} {
       return $pin
     }
   }
   return ""
 }
-set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
 
-# Path ends do not outlive the next timing query, so their pins are read out first.
+# The first round repairs with the resizer. The resizer estimates every net that it looks at
+# again, so after repair it read run 15's worst hold path (an SRAM data input) 0.146 ns too
+# good, and a second round of it "repaired" that path with no cell. Later rounds therefore
+# place their cells by rule, each one measured on the extracted parasitics.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "targeted"}]
+puts "eco: $eco_mode round"
+
+# RESIZER REPAIR
+# Removed rebuffer chains leave drivers above the fanout limit of 8 (seven in run 15's
+# route), so the design rules are repaired first and setup after them. Hold buffers in front
+# of the SRAM inputs broke their slew limit in run 14 (1.276 ns against 0.595 at slow), so
+# slew is repaired again after hold. Its margin covers the typical corner, whose SRAM limit
+# is 20% lower and which the flow does not load.
+if {$eco_mode eq "repair"} {
+  report_check_types -max_fanout -max_slew -max_capacitance -violators
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -max_passes 10
+}
+
+# USEFUL SKEW
+# An endpoint still failing gets single buffers between its leaf and its own clock pin, one
+# at a time while its slack is negative, as long as its own outgoing paths and its hold keep
+# 0.1 ns more than the buffer takes. Run 15's worst path is a 5.7 ns multiplier built of the
+# library's only XOR size, launched and captured on one leaf, so sizing cannot reach it and a
+# delayed leaf would delay its launch too.
+set skew_master [[ord::get_db] findMaster sg13g2_buf_1]
 set ends {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-  lappend ends [list [get_property $path startpoint] [get_property $path endpoint]]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend ends [get_full_name [get_property $path endpoint]]
 }
-set candidates {}
+set skewed 0
 foreach end $ends {
-  lassign $end start finish
-  set launch [clock_pin [get_cells -of_objects $start]]
-  set capture_cell [get_cells -of_objects $finish]
-  set capture_pin [clock_pin $capture_cell]
-  if {$launch eq "" || $capture_pin eq ""} {
+  set data_pin [get_pins -quiet $end]
+  if {$data_pin eq ""} {
     continue
   }
-  set early [expr {[clock_arrival $launch] - [clock_arrival $capture_pin]}]
-  if {$early >= 0.15} {
-    lappend candidates [list [sta::sta_to_db_inst $capture_cell] $early]
+  set cell [get_cells -of_objects $data_pin]
+  set output_pin [pin_of $cell Q]
+  if {$output_pin eq ""} {
+    continue
   }
+  set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  for {set stage 0} {$stage < 4} {incr stage} {
+    set slack [get_property $data_pin slack_max]
+    set step [expr {-$slack + 0.1}]
+    if {$slack >= 0.0 || [get_property $output_pin slack_max] < $step || [get_property $data_pin slack_min] < $step} {
+      break
+    }
+    insert_before $clock_iterm $skew_master ${stage_out}_skew_[incr skewed]
+  }
+  puts [format "eco: skew %s %.3f ns" $end [get_property $data_pin slack_max]]
+}
+puts "eco: $skewed skew buffers"
+
+# HOLD
+if {$eco_mode eq "repair"} {
+  repair_timing -hold -hold_margin 0.05
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -max_passes 10
 }
 
-set leaves {}
-foreach candidate $candidates {
-  lassign $candidate capture early
-  set leaf [[$capture findITerm CLK] getNet]
-  if {[dict exists $leaves [$leaf getName]]} {
+# A hold miss left after repair gets delay cells in front of its own pin while its setup
+# slack stays above 1.0 ns, which covers a sg13g2_dlygate4sd3_1 at slow.
+set hold_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0.02] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+set delayed 0
+foreach end $ends {
+  set data_pin [get_pins -quiet $end]
+  if {$data_pin eq ""} {
     continue
   }
-  set sinks [get_pins -quiet -of_objects [get_nets -quiet [$leaf getName]]]
-  if {[llength $sinks] == 0} {
+  for {set stage 0} {$stage < 2} {incr stage} {
+    if {[get_property $data_pin slack_min] >= 0.02 || [get_property $data_pin slack_max] < 1.0} {
+      break
+    }
+    insert_before [db_iterm $data_pin] $hold_master ${stage_out}_hold_[incr delayed]
+  }
+  puts [format "eco: hold %s %.3f ns" $end [get_property $data_pin slack_min]]
+}
+puts "eco: $delayed hold cells"
+
+# SRAM INPUT SLEW
+# The SRAM inputs allow 0.595 ns at slow, 0.476 at typical and 0.38 at fast. Repair leaves
+# pins that a small driver reaches over a long wire, or a gate behind a slow input (run 15's
+# route: ten pins from 0.45 to 0.62 ns at slow, u_corr_b A_ADDR[0] behind a sg13g2_a221oi_1
+# at 1.74 ns). Every signal input of a macro above 0.45 ns gets a buffer of its own beside it.
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set registers {}
-  foreach pin $sinks {
-    if {[get_property $pin direction] eq "input"} {
-      lappend registers [get_cells -of_objects $pin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] > 0.45} {
+      insert_before $iterm $pin_buffer_master ${stage_out}_slew_[incr pin_buffers]
     }
   }
-  set outgoing [find_timing_paths -from $registers -path_delay max -corner slow -group_path_count 1]
-  if {[llength $outgoing] > 0 && [get_property [lindex $outgoing 0] slack] < 0.25} {
-    continue
-  }
-  dict set leaves [$leaf getName] [list $leaf $capture $early]
 }
-
-set skewed {}
-dict for {name item} $leaves {
-  lassign $item leaf capture early
-  set buffer_name skew_[dict size $skewed]
-  set buffer [odb::dbInst_create $block $skew_master $buffer_name]
-  set branch [odb::dbNet_create $block ${buffer_name}_net]
-  $branch setSigType CLOCK
-  set moved {}
-  foreach iterm [$leaf getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend moved $iterm
-    }
-  }
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm X] connect $branch
-  $buffer setLocation {*}[$capture getLocation]
-  $buffer setPlacementStatus PLACED
-  dict set skewed $name $early
-}
-puts "eco: [dict size $skewed] capture leaves delayed by one buffer"
-
-# Hold buffers in front of the SRAM inputs broke their slew limit in run 14 (1.276 ns against
-# 0.595 at slow), so slew is repaired again after hold. Its margin covers the typical corner,
-# whose SRAM limit is 20% lower and which the flow does not load.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 20 -cap_margin 10
+puts "eco: $pin_buffers SRAM inputs buffered"
+puts [format "eco: after repair setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow), %d slew misses" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow] \
+  [sta::max_slew_violation_count]]
 
 # Cells that kept their size are held while the new and resized ones are legalized.
 set held {}
@@ -159,7 +222,6 @@ if {![design_is_routed]} {
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 check_supplies
-estimate_parasitics -global_routing
-puts [format "eco: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow), global-route parasitics on the new nets" \
+puts [format "eco: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow), extracted parasitics and estimates on the changed nets" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 write_db build/csd/$stage_out.odb

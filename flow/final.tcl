@@ -15,6 +15,23 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed"
 
+# ECO cells are named after their round (8_eco_skew_1), and a Verilog name cannot begin
+# with a digit, so such names get a prefix.
+set prefixed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^[0-9]} [$inst getName]]} {
+    $inst rename eco_[$inst getName]
+    incr prefixed
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^[0-9]} [$net getName]]} {
+    $net rename eco_[$net getName]
+    incr prefixed
+  }
+}
+puts "final: $prefixed names prefixed"
+
 # DATABASE AND NETLISTS
 # They are written before extraction, which drops the router's patches.
 global_connect

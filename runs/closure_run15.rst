@@ -3,9 +3,9 @@ Run 15: closing the misses of the first full pass
 
 Run 15 takes the flow of run 14 through every stage again with one fix for
 each class of sign-off miss that run 14 left. It was built from the RTL of
-commit ``252f623`` and the flow of commits ``42a94a4`` and ``dc79e0e``. It
-reached a routed database and one ECO round, and has no GDS and no sign-off
-run yet.
+commit ``252f623`` and the flow of commits ``42a94a4`` and ``dc79e0e``, with
+the ECO stage of this record's commit. It reached a filled GDS after two ECO
+rounds, and the sign-off command has run on it in full (section Sign-off).
 
 Setup on the coefficient paths
 ------------------------------
@@ -140,29 +140,99 @@ placement (ideal clocks)         -0.174     -1.835      -0.202
 clock tree, after repair         -0.119     -0.138      +0.064
 global route, after repair       -0.255     -1.794      +0.019        0
 detailed route, extracted        -0.226     -0.365      -0.095
-first ECO round, extracted       -0.789     -16.935     +0.016
+ECO round 1, first try            -0.789     -16.935     +0.016
+ECO round 1, extracted           -0.068     -0.252      -0.096
+ECO round 2, extracted           -0.001     -0.001      +0.021
+sign-off, slow and fast          -0.0007    -0.0007     +0.035
 ===============================  =========  ==========  ============  ========
 
 Setup is at the slow corner and hold at the fast one. Detailed routing ended
 with 0 violations and 0 antenna nets after its antenna rounds. Its
 extraction read 1 slew miss.
 
-The first ECO round delayed 3 capture leaves, changed 85 cells, routed 176
-nets again and ended with 0 antenna nets. On the global-route estimate of
-its new nets it read +0.493 ns of setup and -0.321 ns of hold, but its own
-extraction read -0.789 ns of setup and 5 slew misses. The cause was not
-found before this landed. The second round stopped with ``invalid command
-name "NULL"`` in the useful-skew step (``flow/eco.tcl``, a capture register
-without a clock net is the likely case). The best routed database of run 15
-is therefore ``8_route.odb`` at -0.226 ns.
+Timing ECO
+----------
+
+The first try of round 1 read +0.493 ns of setup at its end, and -0.789 ns
+after its own extraction. The worst path ran from ``u_loader.active_bank``
+through ``fanout30076``, a ``sg13g2_buf_1`` that repair had hung on 0.317 pF::
+
+     8    0.317    1.991    1.581    6.449 ^ fanout30076/X (sg13g2_buf_1)
+
+After ``read_spef`` the resizer has no parasitics source, so every net it
+creates or changes is seen without wire. The stage now sets the placement
+estimate as the source for changed nets (``est::set_parasitics_src``), and
+every net it does not touch keeps its extracted parasitics. It also repairs
+the design rules first, because the removed rebuffer chains had left seven
+drivers above the fanout limit of 8 (``u_select/max_value[4]`` drove 12).
+
+The worst path after routing was no longer a clock tree problem. It is the
+5.7 ns multiplier of ``u_corr.prod_ii``, launched and captured on one leaf,
+and built of ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1``, the only sizes in the
+library. Repair stopped at -0.218 ns on it. The old useful-skew step, which
+delayed whole leaves whose capture clock was early, could not help, and it
+crashed on ``invalid command name "NULL"``. It was replaced by one that puts
+single buffers between a failing endpoint's leaf and its own clock pin, as
+long as that register's outgoing paths and its hold keep 0.1 ns more than
+the buffer takes. Two buffers took ``prod_ii[31]`` from -0.226 to +0.030 ns.
+
+Round 1 then read -0.068 ns and -0.096 ns of hold after its extraction. The
+hold miss was ``u_lane0.b_wdata[26]`` into ``B_DIN[26]`` of ``u_res_f1_b``,
+with the macro's 0.304 ns hold time at fast. The resizer had reported it
+repaired, but the path holds no new cell. A second resizer round showed why::
+
+        0 |       0 |       0 |            0 |    +0.0% |  -0.096 |  -0.096 | u_res_f1_b.u_macro/B_DIN[26]
+    final |       0 |       0 |            0 |    +0.0% |   0.050 |   0.000 | ...
+
+The resizer estimates every net it looks at again, which replaces their
+extracted parasitics, and on the placement estimate the path met hold. The
+same session then stopped on ``RSZ-0074`` while repairing slew. Round 2
+therefore runs without the resizer. It places its cells by rule and
+measures each one on the extracted parasitics: the skew buffers above,
+``sg13g2_dlygate4sd3_1`` cells in front of a hold miss while its setup
+slack stays above 1.0 ns, and a ``sg13g2_buf_4`` beside every macro input
+above 0.45 ns at slow. It added 6 skew buffers, 2 delay cells and 4 SRAM
+input buffers, and routed 24 nets again.
+
+Round 1 that built this database ran before the rule-placed hold and slew
+steps were added to the stage, so a rebuild runs them in round 1 too and
+will not give the same cells.
 
 Sign-off
 --------
 
-Not run on run 15, which has no GDS yet. Run 14's figures stand in
-``signoff/pending``. Run 14's DRC, started alone with its own ``--out``,
-finished with 0 markers on every deck but ``extra4`` (the latch-up rule LU.c),
-which was still running after 5 hours.
+The sign-off command ran in full on the GDS of round 2 (``signoff run
+signoff/csd.toml -j 6``). Setup misses at the slow corner by 0.7 ps on one
+endpoint, and every other timing, electrical, antenna, placement, grid,
+power and structure check passes::
+
+    OPEN  slack        35 of 36 items passed, 453 s
+            fail setup/func/slow_1p08V_125C: -0.000712 ns (at least 0), u_corr.pivot_length[0]$_SDFFCE_PP1P_/Q
+            to u_corr.g_coefficient[12].word[4]$_DFF_P_/D; 1 of 14861 endpoints miss, by 0.000712 ns in all
+    FAIL  antenna      1 of 2 items passed, 173 s
+            fail pending/nets: nothing fails under the pending row csd:antenna:nets: remove the row
+    FAIL  electrical   19 of 20 items passed, 444 s
+            fail pending/slew/*: nothing fails under the pending row csd:electrical:slew/*: remove the row
+
+The worst paths at sign-off, in ns:
+
+=====  =====================================  ======================================  =======
+check  from                                   to                                      slack
+=====  =====================================  ======================================  =======
+setup  ``u_corr.pivot_length[0]``             ``u_corr.g_coefficient[12].word[4]``    -0.0007
+setup  ``u_corr.operand_a[22]``               ``u_corr.prod_ii[23]``                  +0.0006
+setup  ``u_corr.pivot_length[0]``             ``u_corr.g_coefficient[15].word[4]``    +0.0033
+setup  ``u_lane0.coef_held[2]``               ``u_lane0.prod_rr[30]``                 +0.0061
+hold   ``u_lane0.b_wdata[22]`` (fast)         ``u_res_f1_a`` data input               +0.0352
+hold   ``hresetn`` (fast, recovery path)      ``u_regs.irq``                          +0.0944
+hold   ``u_loader.sh_res1_wdata[19]`` (slow)  ``u_res_f1_b`` data input               +0.1436
+=====  =====================================  ======================================  =======
+
+``g_coefficient[12].word[4]`` read +0.039 ns after routing, so round 2 did not
+look at it, and round 2 stopped each skewed endpoint as soon as it read
+zero. The next run gives the skew and hold steps a target of 0.02 ns rather
+than zero. The same stage with that target, run once more on round 2's
+database outside the flow, is in the table below when it finished.
 
 Not checked
 -----------
