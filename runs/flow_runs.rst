@@ -164,12 +164,12 @@ the flow are beside this file.
      - ``routing.rst``, ``signoff_run14.rst`` (sign-off figures)
    * - 15
      - balanced gated branches, RTL change of the coefficient saturation,
-       calibrated estimates, located ties, ECO rounds
-     - first ECO round (best: detailed route)
-     - -0.226
-     - -0.365
-     - -0.095
+       calibrated estimates, located ties, ECO rounds on the extraction
+     - GDS after two ECO rounds
+     - -0.0007
+     - -0.0007
+     - +0.035
      - 0
      - 0
      -
-     - ``closure_run15.rst``, ``rc_calibration.rst``
+     - ``closure_run15.rst``, ``rc_calibration.rst`` (sign-off figures)

@@ -10,10 +10,10 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of flow run 14 after its timing ECO (flow of
-commit `7cc84b0`), drawn with Metal2 to TopMetal1, macros in gray with their
-names. The seven SRAMs line the core's edges with their pins toward the logic.
-`runs/csd_place.png` shows the placement with the cells colored by unit.
+The picture is the routed GDS of flow run 15 (flow of commit `26c0ddd`), drawn
+with Metal2 to TopMetal1, macros in gray with their names. The seven SRAMs
+line the core's edges with their pins toward the logic. `runs/csd_place.png`
+shows the placement with the cells colored by unit and the `u_select` region.
 
 The RTL was frozen at commit `14d8a86`. Every later RTL change needs a reason
 from a report, a review or a failing test, and is listed in the
@@ -23,45 +23,47 @@ setup miss of run 14, proved equal by `make prove`. The outline stays the one
 fixed at the freeze, from 53% starting utilization: a core of 2,337.12 x
 1,459.08 um in a die of 2,357.28 x 1,481.76 um.
 
-The design is not signed off. Run 14 reached a routed, filled GDS, and the
-sign-off command has run on it in full in both modes (`runs/signoff_run14.rst`).
-Run 15 carries one fix for each class of its misses (`runs/closure_run15.rst`)
-and reached a routed database at -0.226 ns of setup, but its timing ECO made
-setup worse and then stopped on an error, so it has no GDS and no sign-off run
-yet. What still fails is listed in `signoff/pending` with its figure. Two rows
-start with `tool:`: the command's `rtl` check leaves 25 merged and 31 moved
-registers without partner, among them registers of the same name on both
-sides. Its `equiv` and `gatesim` checks pass, and no check of our own stands in
-for `rtl`. The
-change-order revision is specified (`doc/specification.rst`) with its model,
-cases and bench patch in `eco/`; its RTL patch and physical ECO are not
-landed.
+The design is not signed off. The sign-off command has run in full on the GDS
+of run 15 (`runs/closure_run15.rst`). Setup at the slow corner misses by
+0.0007 ns on one endpoint, and every other timing, electrical, antenna,
+placement, grid, IR, LVS, equivalence, bench, coverage and mutant check
+passes. Its DRC had not finished when this landed. What still fails is listed
+in `signoff/pending` with its figure. Two rows start with `tool:`: the
+command's `rtl` check leaves 25 merged and 31 moved registers without
+partner, among them registers of the same name on both sides, and so finds
+372 next states and 6 outputs unmatched. Its `equiv` and `gatesim` checks
+pass, and no check of our own stands in for `rtl`.
+
+The change-order revision (the dominance rule of the specification's
+change-order section) is built by `make eco` as an ECO on run 15's final
+database, with its own sign-off configuration, `signoff/csd_eco.toml`
+(`runs/eco_change_order.rst`). Its range limit (the 16-bit copy saturates for
+a first statistic from 65,536 up) is an open row in `signoff/pending`.
 
 ## Targets and results
 
-Figures after routing come from the full sign-off run on run 14
-(`build/signoff/csd`, flow of commit `7cc84b0`), at the slow corner with
+Figures after routing come from the full sign-off run on run 15
+(`build/signoff/csd`, flow of commit `26c0ddd`), at the slow corner with
 maximum RC for setup and at every corner for hold.
 
 | target | limit | result | from |
 |---|---|---|---|
-| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.365 ns, TNS -1.807 ns over 21 of 14,861 endpoints (func, slow) | sign-off `slack`, run 14 |
-| main clock, run 15 | 122.88 MHz (8.138 ns) | setup WNS -0.226 ns, TNS -0.365 ns after detailed routing (flow extraction, not sign-off) | `8_route`, run 15, commit `dc79e0e` |
-| hold | 0 at slow, typical and fast | met in both modes at every corner, worst +0.042 ns (fast) | sign-off `slack`, run 14 |
-| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, commit `117920e` |
-| iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, commit `117920e` |
-| size | 1.5 x 62,000 synthesized cells | passes (`size`) | sign-off, run 14 |
-| starting utilization | 53%, about 1.6:1 | 53%, core 2,337.12 x 1,459.08 um (1.60:1) | `make check-floorplan`, run 14 |
-| SRAM clock ahead of capture registers (R7) | every port | every port, by 0.11 to 0.43 ns | `make check-clocks` on the tree of run 14 |
-| u_select leaves and reserve (R8) | at most 6 sinks, 0.5 ns | 6 sinks, 1.908 ns | `make check-clocks` on the tree of run 14 |
-| routing | no overflow, no DRC marker | 0 overflow, 0 router violations | runs/routing.rst |
-| antennas | none | 12 nets after the ECO reroute (run 15: 0 in the flow's check after routing) | sign-off `antenna`, run 14 |
-| slew | Liberty's limits | 23 pins over at slow (SRAM data and BIST pins) | sign-off `electrical`, run 14 |
-| coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off `coverage`, commit `117920e` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 | sign-off `mutants`, commit `117920e` |
-| static IR drop | 3% per rail | 0.13% on VDD, 0.19% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 14 |
-| LVS | layout matches | passes | sign-off `lvs`, run 14 |
-| DRC | no violation | 0 markers on every deck but extra4 (LU.c), which had not finished after 5 hours | sign-off `drc` alone, run 14 |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.0007 ns on 1 of 14,861 endpoints (func, slow) | sign-off `slack`, run 15 |
+| hold | 0 at slow, typical and fast | met in both modes at every corner, worst +0.035 ns (fast, SRAM data input) | sign-off `slack`, run 15 |
+| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, run 15 sign-off |
+| iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, run 15 sign-off |
+| size | 1.5 x 62,000 synthesized cells | passes (`size`) | sign-off, run 15 |
+| starting utilization | 53%, about 1.6:1 | 53%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | `make check-floorplan`, run 15 |
+| SRAM clock ahead of capture registers (R7) | every port | every port, by 0.11 to 0.36 ns to the earliest capture register | `make check-clocks`, run 15 |
+| u_select leaves and reserve (R8) | at most 6 sinks, 0.5 ns | 6 sinks, 1.501 ns | `make check-clocks`, run 15 |
+| routing | no overflow, no DRC marker | 0 overflow, 0 router violations | sign-off `routing`, run 15 |
+| antennas | none | none | sign-off `antenna`, run 15 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | sign-off `electrical`, run 15 |
+| coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off `coverage`, run 15 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants`, run 15 (`runs/05_hrdata_mutant.rst`) |
+| static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 15 |
+| LVS | layout matches | passes | sign-off `lvs`, run 15 |
+| DRC | no violation | run 14: 0 markers on every deck; run 15: running | sign-off `drc` |
 | scan | every chain shifts | 8 chains, 7,099 flops | `make scan-shift`, run 14 |
 
 ## Layout of the repository
@@ -72,7 +74,7 @@ maximum RC for setup and at every corner for hold.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Python reference model and the case generator |
 | `tests/` | model tests, the generated cases (`tests/cases/`) and the saturation proof (`tests/formal/`) |
-| `eco/` | change-order patches of the model and the bench |
+| `eco/` | change-order patches of the RTL, the model and the bench, and the change order's synthesis, ECO and final stages |
 | `tb/` | top-level testbench and the four-state X-check bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
@@ -99,8 +101,14 @@ lock,design,bench,coverage,mutants`), the flow through global placement with
 the floorplan and scan check, and the early sign-off of the placed database.
 `.ci/run` installs pytest and calls it.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the
-sign-off command in full and then our own checks (`make own-checks`: X-check,
-floorplan check, clock tree check and the scan shift through every chain). It
-takes about three hours on 8 threads. Stage by stage: `make synth`, `place`,
-`cts`, `grt`, `route`, `final`, `gds`, `views`, all under `build/csd/`.
+`make signoff` builds every stage of the base revision to GDS and its
+hand-off views, runs the sign-off command in full and then our own checks
+(`make own-checks`: X-check, floorplan check, clock tree check and the scan
+shift through every chain). It then builds the change-order revision (`make
+eco`) on the base's final database with its views, runs the command on
+`signoff/csd_eco.toml` and the change order's own checks (frozen cells and
+clock leaves, and the scan shift of its netlist). Stage by stage: `make
+synth`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, all under
+`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. The flow
+takes about three hours on 8 threads, and the sign-off's DRC about four
+hours more for each revision, most of it in the latch-up deck.
