@@ -9,9 +9,9 @@ no cell in that margin. ``make views`` writes the abstract LEF, the netlists,
 the SPEF and Liberty of three corners and the SDC of both modes into
 ``build/csd/views/``, next to the GDS.
 
-Physical figures in these notes are those of flow run 14 after its timing ECO
-(flow of commit ``7cc84b0``, RTL of commit ``14d8a86``), unless a line says
-otherwise.
+Physical figures in these notes are those of flow run 15 after its two ECO
+rounds (flow of commit ``26c0ddd``, RTL of commit ``252f623``), unless a line
+says otherwise.
 
 Pins
 ----
@@ -97,14 +97,14 @@ typical corner.
 ====  ===========  ==================  ==================
 rail  feed points  drop in the block   left for the chip
 ====  ===========  ==================  ==================
-VDD   467          0.13%               2.87%
-VSS   467          0.19%               2.81%
+VDD   467          0.14%               2.86%
+VSS   467          0.18%               2.82%
 ====  ===========  ==================  ==================
 
-The drops in the block are those of the sign-off run on run 14. The drops of
-the levels add, so if the chip allows 3% per rail from its supply to any cell
-of the block, its own grid must bring the supply to every feed point within
-the remainder. A sparser TopMetal2 grid, or straps at other offsets, moves
+The drops in the block are those of the sign-off run on run 15, at worst
+1.7 mV on VDD and 2.2 mV on VSS. The drops of the levels add, so if the chip
+allows 3% per rail from its supply to any cell of the block, its own grid
+must bring the supply to every feed point within the remainder. A sparser TopMetal2 grid, or straps at other offsets, moves
 the feed points and raises the block's share. The feed file must then be
 written again for the chip's grid (``TOPMETAL2_PITCH``) and the IR check run
 on it.
@@ -135,9 +135,11 @@ Placement on the chip
        never cross them, and every pin would face across its layer's
        preferred direction.
 
-- The abstract obstructs Metal1 to TopMetal1 over the block. Its obstruction
-  ends at the core's east edge (x = 2,347.20 um), 10.08 um short of the
-  outline, and that strip holds no metal of the block in run 14's GDS.
+- The abstract obstructs Metal1 to Metal5 over the whole outline. On
+  TopMetal1 it holds only the supply straps, which are pins, so the chip may
+  route TopMetal1 between them. The margin east of the core (x from
+  2,347.20 um) is not empty. One route on Metal2 and Metal3 reaches 0.15 um
+  into it at y = 1,222 um, under the obstruction.
 - The block needs no halo of its own, but its signal routes reach the north
   and west pins and its TopMetal1 straps reach the north and south edges. We
   ask for a placement keep-out of 10 um around the outline, as around the
@@ -149,10 +151,10 @@ Placement on the chip
   edge and the IR figures above, with the AHB ports on the outer edges. Note
   that the MY instance has its stream groups in the order result,
   matched filter, correlation from west to east.
-- The block has no shape on TopMetal2, so the whole layer over it is the
-  chip's. Beside the supply straps assumed above, the chip may route over the
-  block on TopMetal2, without vias onto the block's TopMetal1 other than the
-  supply feeds.
+- The block's GDS has no shape on TopVia2 or TopMetal2, macros included, so
+  the whole layer over it is the chip's. Beside the supply straps assumed
+  above, the chip may route over the block on TopMetal2, without vias onto
+  the block's TopMetal1 other than the supply feeds.
 
 Clocks and resets
 -----------------
@@ -173,8 +175,8 @@ hresetn   AHB reset, active low                       released synchronously to 
   ``cm_ready`` are high from cycle ``r + 3``. STATUS.CLK_READY shows software
   whether the clk domain is out of reset.
 - The Liberty models carry the block's clock insertion as clock tree path
-  arcs. In the slow-corner model of run 14 it is 2.36 to 3.14 ns on ``clk``
-  and 0.37 to 0.39 ns on ``hclk``.
+  arcs. In the slow-corner model of run 15 it is 2.54 to 3.20 ns on ``clk``
+  and 0.36 to 0.37 ns on ``hclk`` for the rising edge.
 
 Port budgets
 ------------
@@ -250,9 +252,10 @@ chain  clock  flops
 7      hclk   103
 =====  =====  =====
 
-The counts are those that ``make scan-shift`` traced through the final
-netlist of run 14, and the chains shifted there. A load of the longest chain
-takes 1,000 cycles, or 40 us at 25 MHz.
+The counts are those that the scan shift check (``scripts/scan_shift.py``,
+as ``make scan-shift`` runs it) traced through the final netlist of run 15,
+and every chain shifted there. A load of the longest chain takes 1,000
+cycles, or 40 us at 25 MHz.
 
 - Shift mode has ``test_mode`` and ``scan_en`` high, both clocks at 25 MHz and
   both resets high. ``scan_en`` opens every clock gate, and ``test_mode``

@@ -1,12 +1,13 @@
 Layout pictures and pin table
 =============================
 
-Both pictures in ``runs/`` show flow run 14 after its timing ECO (flow of
-commit ``7cc84b0``, RTL of commit ``14d8a86``): ``csd_place.png`` from
+Both pictures in ``runs/`` show flow run 15 after its two ECO rounds (flow of
+commit ``26c0ddd``, RTL of commit ``252f623``): ``csd_place.png`` from
 ``build/csd/5_place.def`` and ``csd_route.png`` from ``build/csd/9_final.gds``
-with ``build/csd/9_final.def``.
+with ``build/csd/9_final.def``. They were written by ``make place-image`` and
+``make route-image``.
 
-At README size the earlier pictures could not be read. The placement picture
+At README size the first pictures could not be read. The placement picture
 drew every cell and macro as the same pale outline, so the core was one white
 shape with the u_select fence on it, and the routed picture drew the macros'
 own metal like the routing around them, with no names.
@@ -22,20 +23,20 @@ outlined and named, and black bars outside the outline mark the spans of the
 pin groups (``cm in``, ``mf in`` and ``res out`` on the north edge, ``AHB``,
 ``clk, rst_n`` and ``scan`` on the west edge). A legend sits below.
 
-Only 9,491 of the 73,246 cells carry their unit in their name. The other cells
+Only 9,481 of the 75,302 cells carry their unit in their name. The other cells
 (synthesized ``_123_`` cells, placement buffers, tie cells) take the unit that
 most of their neighbours on signal nets have, round by round outwards from the
 named cells. A macro pin counts for the SRAM wrappers, scan inputs and nets of
 more than 32 pins are left out, and u_select, which has a group of its own,
-takes no cell this way. The script printed::
+takes no cell this way. On run 15 the script printed::
 
-    image: 73246 cells, 9491 by name, 7 macros, 310 pins
-    image: u_loader 726, u_lane0 22040, u_corr 26129, u_stat 16977, u_select 2804, u_result 384, u_regs 1880, SRAM wrappers 2232, other 74
-    image: wrote runs/csd_place.png (900 x 572, 160500 bytes)
+    image: 75302 cells, 9481 by name, 7 macros, 310 pins
+    image: u_loader 774, u_lane0 23158, u_corr 26986, u_stat 16855, u_select 2794, u_result 397, u_regs 1976, SRAM wrappers 2284, other 78
 
-Of the 74 cells left gray, 60 are tie cells that hold pins of u_select's
-flops but are not in its group. The others are mainly input buffers of wide
-nets and the two flops of ``u_rst_sync``.
+We listed the 78 cells left gray from a run-time copy of the script. 60 are
+tie cells that hold pins of u_select's flops but are not in its group, and
+one is the tie cell of the constant ``hrdata`` bits. 15 are input, output and
+wire buffers of wide nets, and the last two are the flops of ``u_rst_sync``.
 
 Routed picture
 --------------
@@ -46,36 +47,40 @@ color each and a legend. Metal1 is left out because at this scale its rails
 cover the rows. The macros are drawn over the straps that cross them, in gray
 with a black outline and their instance names. The names and outlines come
 from the routed DEF, and the script stops if a macro of the DEF does not sit
-on a macro of the GDS or the counts differ. It printed::
+on a macro of the GDS or the counts differ. On run 15 it printed::
 
-    image: wrote runs/csd_route.png (900 x 599, 211036 bytes)
+    image: wrote runs/csd_route.png (900 x 599, 225072 bytes)
 
 Labels in both pictures come from KLayout's bitmap font, drawn once off screen
 and turned into boxes, because the vector font of ``klayout.db`` has capitals
 only. That way the upright macros get turned names.
 
-==================  ======================  ======================  =========
-picture             before                  after                   run time
-==================  ======================  ======================  =========
-``csd_place.png``   900 x 580, 21,099 B     900 x 572, 160,500 B    6.6 s
-``csd_route.png``   900 x 578, 84,544 B     900 x 599, 211,036 B    15 s
-==================  ======================  ======================  =========
+==================  ======================  ======================  ======================  =========
+picture             first version           run 14                  run 15                  run time
+==================  ======================  ======================  ======================  =========
+``csd_place.png``   900 x 580, 21,099 B     900 x 572, 160,500 B    900 x 572, 161,360 B    6.0 s
+``csd_route.png``   900 x 578, 84,544 B     900 x 599, 211,036 B    900 x 599, 225,072 B    13.5 s
+==================  ======================  ======================  ======================  =========
 
-Both scripts wrote the same bytes on a second run. ``layout_image.py`` stopped
-with ``image: ... has no region`` on a copy of the DEF without its REGIONS
-section.
+The run times are those of a second run of each script on run 15's files,
+with the output in a work folder. Both second runs wrote the same bytes as
+the pictures in ``runs/``. ``layout_image.py`` stopped with ``image: ... has
+no region`` on a copy of run 14's DEF without its REGIONS section.
 
 Pin table
 ---------
 
-``scripts/pin_table.tcl`` writes ``doc/pins.rst`` from the final database in
-3.4 s. It ran on ``build/csd/9_final.odb`` of run 14::
+``scripts/pin_table.tcl`` writes ``doc/pins.rst`` from the final database. It
+ran on ``build/csd/9_final.odb`` of run 15 (``make pin-table``)::
 
     pins: 310 signal pins (201 north, 109 west), 2 supply nets, written to doc/pins.rst
 
-To see it fail, we copied that database and, in the copy, moved the shape of
-``mf_data[5]`` to the west edge at y = 600 um. A second copy also had the pin
-shapes of ``hsel`` removed. Both runs exited with status 1 and wrote no
+The table came out byte for byte as the one of run 14, because no pin has
+moved. It took 3.4 s on run 14. The run on run 15 was not timed.
+
+To see it fail, we copied run 14's database and, in the copy, moved the shape
+of ``mf_data[5]`` to the west edge at y = 600 um. A second copy also had the
+pin shapes of ``hsel`` removed. Both runs exited with status 1 and wrote no
 table::
 
     pins: FAIL mf_data[5] is on the west edge at (0.50, 600.00), not on the north edge
@@ -92,9 +97,12 @@ Not checked
   the borders between colors are approximate. A cell that drives a macro pin
   can be given to the SRAM wrappers although it belongs to the unit behind
   it.
-- The placement picture is of the placed database, before the clock tree and
-  the fillers.
+- The placement picture is of the placed database, before the clock tree,
+  the ECO rounds and the fillers.
 - The routed picture shows no Metal1, no cell or macro inside and no pin.
-- The pin table's failing runs used two faults only. A pin with two shapes, a
-  pin off every edge and a broken strap pitch stop it too, but were not
+- The failing runs of ``layout_image.py`` and of the pin table used run
+  14's files and were not repeated on run 15. The stop of ``gds_image.py`` on
+  a macro that the GDS does not have was never tried.
+- The pin table's failing runs used two faults only. A pin with two shapes,
+  a pin off every edge and a broken strap pitch stop it too, but were not
   tried.

@@ -64,7 +64,7 @@ maximum RC for setup and at every corner for hold.
 | static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 15 |
 | LVS | layout matches | passes | sign-off `lvs`, run 15 |
 | DRC | no violation | run 14: 0 markers on every deck; run 15: running | sign-off `drc` |
-| scan | every chain shifts | 8 chains, 7,099 flops | `make scan-shift`, run 14 |
+| scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 15 |
 
 ## Layout of the repository
 
