@@ -231,15 +231,33 @@ hold   ``u_loader.sh_res1_wdata[19]`` (slow)  ``u_res_f1_b`` data input         
 ``g_coefficient[12].word[4]`` read +0.039 ns after routing, so round 2 did not
 look at it, and round 2 stopped each skewed endpoint as soon as it read
 zero. The next run gives the skew and hold steps a target of 0.02 ns rather
-than zero. The same stage with that target, run once more on round 2's
-database outside the flow, is in the table below when it finished.
+than zero, once the trial below is understood.
+
+The rest of the command's checks on run 15, as its log gives them::
+
+    PASS  lock, design, size, structure, crossings, equiv, bench, placement,
+          parasitics, corners, grid, power, constrained, clocks, exceptions,
+          sdc, coverage, routing, lvs, macros, gatesim, ir, mutants
+    OPEN  rtl          4 of 6 items passed, 1719 s
+
+The ``rtl`` check leaves the same 6 outputs and 372 register next states
+unmatched as on run 14 and on run 15's scan netlist, which is the ``tool:``
+row of ``signoff/pending``. IR drop is 0.14% on VDD and 0.18% on VSS. The own
+checks pass on run 15: the clock tree check (every SRAM clock 0.11 to
+0.36 ns ahead of its earliest capture register, ``u_select`` leaves at most 6
+sinks, 1.501 ns of setup slack on its registers), 54 of 54 floorplan checks,
+and the scan shift through all 8 chains of the final netlist.
 
 Not checked
 -----------
 
-- No sign-off, views, clock check or scan shift on run 15.
-- The rtl check was run on run 15's scan netlist only (``-D stage=2_scan``):
-  the same 372 registers and 6 outputs stay unpaired, now a ``tool:`` row.
+- DRC on run 15: the command's DRC was still running when this record was
+  written, so the run has no verdict yet. Run 14's DRC finished with 0
+  markers on every deck.
+- The skew target of 0.02 ns was tried once outside the flow on round 2's
+  database. Its stage reported -3.610 ns of setup after the skew step, which
+  we did not explain, and it was stopped. The flow keeps the target of zero
+  until that is understood.
 - The tree table compares run 14's final extraction with run 15's tree
   estimate, which are not one measure.
 - The late gated branches (lane pivot words, up to +0.31 ns) are left.

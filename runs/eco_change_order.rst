@@ -3,12 +3,11 @@ Change order: the dominance rule as an ECO
 
 The change order adds the dominance rule to ``u_select`` as the specification's
 change-order section states it, and builds it as an ECO on the base revision's
-final routed database. This record covers the first build of the ECO. It ran
-on the final database of flow run 14 (flow of commit ``7cc84b0``), with the
-RTL of commit ``437dd39`` and ``eco/rtl.patch``, in a scratch build folder.
-The base RTL had moved on to the correlation-unit change by then, and its
-database was being rebuilt as run 15, so ``make eco`` under
-``build/csd_eco`` has not run on a database that matches its synthesis yet.
+final routed database. This record covers the first build of the ECO and,
+at its end, the first ``make eco`` on run 15. The first build ran on the
+final database of flow run 14 (flow of commit ``7cc84b0``), with the RTL of
+commit ``437dd39`` and ``eco/rtl.patch``, in a scratch build folder, because
+the base database was being rebuilt as run 15 at the time.
 The stages and settings were the ones that ``eco/eco.mk`` runs.
 
 The patch
@@ -188,6 +187,40 @@ failed as it must::
 
 The scan shift through the ECO's final netlist passed on all 8 chains, with
 7,119 flops (the base's 7,099 and the 20 new ones).
+
+On run 15's final database
+--------------------------
+
+``make eco`` then ran on run 15's final database (``build/csd/9_final.odb``,
+flow of commit ``26c0ddd``), whose synthesis matches the patched RTL's base.
+The stage first stopped with ``eco: no region holds the cells of u_select``:
+it looked only at the first cell of each group, and in run 15 that is one of
+the tie cells that hold ``u_select`` pins. It now looks at every cell of the
+group. The patch and its placement then ran as on run 14::
+
+    patch: 20 new registers, 16 changed
+    patch: 100 gates and 20 flops to copy, and 19 register pins on constants
+    eco: 124 cells added by the patch, 16 registers reconnected
+    eco: 56 patched register pins simulated equal to the patched synthesis
+    eco: before repair, patch setup slack -0.921 ns (slow), hold slack 0.367 ns (fast)
+    eco: after repair, patch setup slack -0.113 ns (slow), hold slack 0.367 ns (fast)
+    eco: 132 cells added, 0 start cells moved or resized, 300 nets routed again
+
+The patch's slack is on placement parasitics, and it was +0.451 ns after
+routing on run 14. Detailed routing did not converge. It kept 3 to 7
+violations through its 64 iterations and ended with four, all inside the
+``u_select`` region::
+
+    violation type: Short      net27555 / _085644_   (1346.71, 829.38) Metal1
+    violation type: Short      net17162 / net17145   (1350.98, 829.38) Metal1
+    violation type: Short      net27555 / _085644_   (1346.78, 829.42) Metal2
+    violation type: Cut Short  net27555 / _085644_   (1346.79, 829.47) Via1
+
+The first antenna round then found 8 nets and started another 64 iterations,
+and we stopped the stage there, so the change order on run 15 has no
+database, GDS, views or sign-off yet. The cause of the shorts was not found:
+the next step is to read the cells placed at (1,347, 829) and the pins that
+they block. ``signoff/pending`` lists the change order's open rows.
 
 Range of the rule
 -----------------
