@@ -35,10 +35,16 @@ partner, among them registers of the same name on both sides, and so finds
 pass, and no check of our own stands in for `rtl`.
 
 The change-order revision (the dominance rule of the specification's
-change-order section) is built by `make eco` as an ECO on run 15's final
-database, with its own sign-off configuration, `signoff/csd_eco.toml`
-(`runs/eco_change_order.rst`). Its range limit (the 16-bit copy saturates for
-a first statistic from 65,536 up) is an open row in `signoff/pending`.
+change-order section) is built by `make eco` as an ECO on the base revision's
+final database, with its own sign-off configuration, `signoff/csd_eco.toml`
+(`runs/eco_change_order.rst`). On run 14 it added 131 cells and moved none,
+and its sign-off missed only what the base missed. On run 15 its patch was
+placed (132 cells added, none moved), but detailed routing kept four shorts
+inside the `u_select` region and was stopped, so that revision has no GDS
+and no sign-off yet. The rule's range limit (the 16-bit copy saturates for a
+first statistic from 65,536 up) is an open row in `signoff/pending`. Release
+1.0 waits for both revisions to pass through `make signoff` from a clean
+checkout.
 
 ## Targets and results
 
@@ -65,6 +71,16 @@ maximum RC for setup and at every corner for hold.
 | LVS | layout matches | passes | sign-off `lvs`, run 15 |
 | DRC | no violation | run 14: 0 markers on every deck; run 15: running | sign-off `drc` |
 | scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 15 |
+
+The change-order revision, where it has figures of its own:
+
+| target | limit | result | from |
+|---|---|---|---|
+| worst burst | 6,600 cycles | 6,344 cycles | patched bench on the patched RTL, `signoff run signoff/csd_eco.toml --only lock,design,bench`, commit `450d5b2` |
+| iteration turnaround | 9 cycles | 3 cycles | same run |
+| cells added | 150 | 132 (placed, not routed) | `make eco` on run 15 |
+| cells moved | 200 | 0 | `make eco` on run 15 |
+| every other target | as the base | not measured: no routed database | `runs/eco_change_order.rst` |
 
 ## Layout of the repository
 
