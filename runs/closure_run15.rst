@@ -251,9 +251,14 @@ and the scan shift through all 8 chains of the final netlist.
 Not checked
 -----------
 
-- DRC on run 15: the command's DRC was still running when this record was
-  written, so the run has no verdict yet. Run 14's DRC finished with 0
-  markers on every deck.
+- DRC on run 15 has no verdict yet. When this record was written the decks
+  front, back, wells, extra1, extra2, extra3 and extra5 had finished, with
+  one marker: ``M2.b`` (Metal2 spacing) at (841.06, 305.49) um in ``back``,
+  an edge pair of two corners 0.21 um apart among the base cells
+  ``_159987_`` (``sg13g2_a21o_1``) and ``_159981_`` (``sg13g2_xnor2_1``) at
+  the row boundary. The detailed router reported no violation there. extra0
+  and extra4 (the latch-up rule LU.c) were still running. Run 14's DRC
+  finished with 0 markers on every deck.
 - The skew target of 0.02 ns was tried once outside the flow on round 2's
   database. Its stage reported -3.610 ns of setup after the skew step, which
   we did not explain, and it was stopped. The flow keeps the target of zero
