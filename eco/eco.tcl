@@ -515,7 +515,9 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
-# Repair cells join the region with the patch.
+# Repair cells join the region with the patch. Repair also sizes patch cells up in place, so
+# every new cell is legalized again; on run 15 two sg13g2_nor4_2 left that way overlapped
+# their neighbours and the router kept four shorts.
 set repair_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && $inst ni $added} {
@@ -524,7 +526,7 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
-legalize $repair_cells
+legalize $added
 estimate_parasitics -placement
 puts [format "eco: after repair, patch setup slack %.3f ns (slow), hold slack %.3f ns (fast)" \
   [get_property [find_timing_paths -to $patch_ends -path_delay max -corner slow] slack] \

@@ -217,10 +217,16 @@ violations through its 64 iterations and ended with four, all inside the
     violation type: Cut Short  net27555 / _085644_   (1346.79, 829.47) Via1
 
 The first antenna round then found 8 nets and started another 64 iterations,
-and we stopped the stage there, so the change order on run 15 has no
-database, GDS, views or sign-off yet. The cause of the shorts was not found:
-the next step is to read the cells placed at (1,347, 829) and the pins that
-they block. ``signoff/pending`` lists the change order's open rows.
+and we stopped the stage there. The same stage, stopped before routing and
+written to a scratch database, showed the cause. At (1,347, 829) the patch's
+``eco_1882_`` and ``eco_1883_`` are ``sg13g2_nor4_2`` cells 5.76 um wide,
+placed where ``sg13g2_nor4_1`` cells had been legalized, so they overlap
+``u_select/_3321_`` and ``eco_1576_``. Repair had sized them up after the
+placement, and the stage legalized only the cells that repair added. It now
+legalizes every new cell after repair. ``make eco`` was started again with
+that change when this record was written, so the change order on run 15 has
+no database, GDS, views or sign-off yet. ``signoff/pending`` lists the change
+order's open rows.
 
 Range of the rule
 -----------------

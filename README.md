@@ -40,8 +40,9 @@ final database, with its own sign-off configuration, `signoff/csd_eco.toml`
 (`runs/eco_change_order.rst`). On run 14 it added 131 cells and moved none,
 and its sign-off missed only what the base missed. On run 15 its patch was
 placed (132 cells added, none moved), but detailed routing kept four shorts
-inside the `u_select` region and was stopped, so that revision has no GDS
-and no sign-off yet. The rule's range limit (the 16-bit copy saturates for a
+inside the `u_select` region, where repair had sized two patch cells up after
+legalization. The stage now legalizes them again, and that revision has no
+GDS and no sign-off yet. The rule's range limit (the 16-bit copy saturates for a
 first statistic from 65,536 up) is an open row in `signoff/pending`. Release
 1.0 waits for both revisions to pass through `make signoff` from a clean
 checkout.
