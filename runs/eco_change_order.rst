@@ -223,10 +223,55 @@ written to a scratch database, showed the cause. At (1,347, 829) the patch's
 placed where ``sg13g2_nor4_1`` cells had been legalized, so they overlap
 ``u_select/_3321_`` and ``eco_1576_``. Repair had sized them up after the
 placement, and the stage legalized only the cells that repair added. It now
-legalizes every new cell after repair. ``make eco`` was started again with
-that change when this record was written, so the change order on run 15 has
-no database, GDS, views or sign-off yet. ``signoff/pending`` lists the change
-order's open rows.
+legalizes every new cell after repair.
+
+With that change ``make eco`` ran through. Detailed routing ended with 0
+violations, one antenna round placed diodes on 9 nets, and 143 cells were
+added in all, 11 of them diodes. The final stage read the patch's 36
+endpoints at +0.225 ns of setup and +0.252 ns of hold at nominal RC.
+
+The sign-off command ran on the change order with every check but DRC
+(``--only``, the DRC would not have finished in the session)::
+
+    PASS  lock, design, size, structure, bench, crossings, equiv, antenna,
+          parasitics, corners, coverage, placement, frozen, exceptions,
+          constrained, clocks, sdc, power, routing, gatesim, grid, macros
+    FAIL  electrical   17 of 19 items passed, 424 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst u_stat.g_energy[4].u_gate.u_cell/GATE
+            2.749 ns (at most 2.507), u_select/eco_1567_/A0 2.749 ns (at most 2.507)
+    FAIL  slack        35 of 36 items passed, 432 s
+            fail setup/func/slow_1p08V_125C: -0.28873 ns (at least 0), u_stat.round3[0]$_DFF_P_/Q
+            to u_stat.g_energy[0].word[25]$_DFF_P_/D; 28 of 14901 endpoints miss, by 5.545 ns in all
+
+Both misses have one cause: the patch's new loads on the statistic unit's
+write nets. The patch takes the entry enables and the value from nets of
+``u_stat``, and every new load lies in the ``u_select`` region, so each tapped
+net gains the wire from ``u_stat`` to the region. On the worst path the value
+net of ``_174519_``, a ``sg13g2_nand2_1``, now carries 177 fF at 1.64 ns of
+slew::
+
+     6  177.0037    1.6359    1.3874 v _174519_/Y (sg13g2_nand2_1)
+
+The stage holds every start cell and net, so repair could not buffer these
+nets, and the patch's own paths were all it measured. The fix for the next
+run is a buffer of the patch beside each tapped driver, so that the base net
+keeps its wire and the long wire hangs on the buffer. That buffer is a cell of
+``u_select`` outside its region, which ``scripts/check_frozen.tcl`` must then
+allow next to the pin that it taps.
+
+The own checks pass on this database::
+
+    frozen: 7 macros unchanged                                   PASS 0 changed
+    frozen: 2473 clock tree cells unchanged                      PASS 0 changed
+    frozen: 76746 cells outside u_select unchanged               PASS 0 changed
+    frozen: 143 new cells in u_select, its region or beside a pin PASS 7 diodes outside the region, 0 other cells elsewhere
+    frozen: clock nets at most 8 sinks                           PASS (largest 8, clknet_0_hclk)
+
+The check failed on a copy with ``_110340_`` moved by one site, and the scan
+shift passed on all 8 chains with 7,119 flops. ``make eco-views`` wrote the
+change order's views, and the SDC read back gives the sign-off figure (setup
+-0.289 ns at slow). The patched bench gives a worst burst of 6,344 cycles and
+a turnaround of 3 cycles.
 
 Range of the rule
 -----------------

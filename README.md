@@ -37,12 +37,12 @@ pass, and no check of our own stands in for `rtl`.
 The change-order revision (the dominance rule of the specification's
 change-order section) is built by `make eco` as an ECO on the base revision's
 final database, with its own sign-off configuration, `signoff/csd_eco.toml`
-(`runs/eco_change_order.rst`). On run 14 it added 131 cells and moved none,
-and its sign-off missed only what the base missed. On run 15 its patch was
-placed (132 cells added, none moved), but detailed routing kept four shorts
-inside the `u_select` region, where repair had sized two patch cells up after
-legalization. The stage now legalizes them again, and that revision has no
-GDS and no sign-off yet. The rule's range limit (the 16-bit copy saturates for a
+(`runs/eco_change_order.rst`). On run 15 it adds 132 cells and moves none,
+and the sign-off command, run with every check but DRC, passes the frozen,
+equivalence, bench, LVS, IR and routing checks. It misses setup by 0.289 ns
+and slew on 3 pins inside the statistic unit, because the patch's loads on
+that unit's write nets add the wire to the `u_select` region.
+The rule's range limit (the 16-bit copy saturates for a
 first statistic from 65,536 up) is an open row in `signoff/pending`. Release
 1.0 waits for both revisions to pass through `make signoff` from a clean
 checkout.
@@ -73,15 +73,23 @@ maximum RC for setup and at every corner for hold.
 | DRC | no violation | run 15: one M2.b marker on the decks that finished, extra0 and extra4 still running; run 14: 0 markers on every deck | sign-off `drc` |
 | scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 15 |
 
-The change-order revision, where it has figures of its own:
+The change-order revision, from the sign-off command on `signoff/csd_eco.toml`
+with every check but DRC (`build/signoff/csd_eco`, run 15, commit `6ad9ac0`):
 
 | target | limit | result | from |
 |---|---|---|---|
-| worst burst | 6,600 cycles | 6,344 cycles | patched bench on the patched RTL, `signoff run signoff/csd_eco.toml --only lock,design,bench`, commit `450d5b2` |
-| iteration turnaround | 9 cycles | 3 cycles | same run |
-| cells added | 150 | 132 (placed, not routed) | `make eco` on run 15 |
-| cells moved | 200 | 0 | `make eco` on run 15 |
-| every other target | as the base | not measured: no routed database | `runs/eco_change_order.rst` |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.289 ns on 28 of 14,901 endpoints, in `u_stat` | sign-off `slack` |
+| hold | 0 at every corner | met | sign-off `slack` |
+| slew | Liberty's limits | 3 pins over at slow (2.749 ns against 2.507) | sign-off `electrical` |
+| worst burst | 6,600 cycles | 6,344 cycles | patched bench |
+| iteration turnaround | 9 cycles | 3 cycles | patched bench |
+| cells added | 150 | 132 | sign-off `goals` |
+| cells moved | 200 | 0 | sign-off `goals` |
+| frozen cells, clock tree and macros | unchanged | unchanged, clock nets at most 8 sinks | sign-off `frozen`, `make eco-frozen` |
+| static IR drop | 3% per rail | 0.18% | sign-off `ir` |
+| LVS, antennas, routing | pass | pass | sign-off |
+| DRC | no violation | not run | |
+| scan | every chain shifts | 8 chains, 7,119 flops | `scripts/scan_shift.py` on the change order's netlist |
 
 ## Layout of the repository
 
