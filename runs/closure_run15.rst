@@ -239,8 +239,12 @@ The rest of the command's checks on run 15, as its log gives them::
           parasitics, corners, grid, power, constrained, clocks, exceptions,
           sdc, coverage, routing, lvs, macros, gatesim, ir, mutants
     OPEN  rtl          4 of 6 items passed, 1719 s
+    OPEN  drc          3 of 4 items passed, 11450 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (840.96, 305.51) in csd
+    SIGNOFF FAIL csd (not signed off): 24 passed; failed: antenna, electrical; open: rtl, drc, slack, record
 
-The ``rtl`` check leaves the same 6 outputs and 372 register next states
+``antenna`` and ``electrical`` failed only on their pending rows, which had
+nothing under them and are removed. The ``rtl`` check leaves the same 6 outputs and 372 register next states
 unmatched as on run 14 and on run 15's scan netlist, which is the ``tool:``
 row of ``signoff/pending``. IR drop is 0.14% on VDD and 0.18% on VSS. The own
 checks pass on run 15: the clock tree check (every SRAM clock 0.11 to
@@ -251,14 +255,12 @@ and the scan shift through all 8 chains of the final netlist.
 Not checked
 -----------
 
-- DRC on run 15 has no verdict yet. When this record was written the decks
-  front, back, wells, extra1, extra2, extra3 and extra5 had finished, with
-  one marker: ``M2.b`` (Metal2 spacing) at (841.06, 305.49) um in ``back``,
-  an edge pair of two corners 0.21 um apart among the base cells
-  ``_159987_`` (``sg13g2_a21o_1``) and ``_159981_`` (``sg13g2_xnor2_1``) at
-  the row boundary. The detailed router reported no violation there. extra0
-  and extra4 (the latch-up rule LU.c) were still running. Run 14's DRC
-  finished with 0 markers on every deck.
+- The DRC marker is not yet read in the layout. The command's DRC finished
+  on every deck in 11,450 s with one marker, ``M2.b`` (Metal2 space or
+  notch, 0.21 um) at (840.96, 305.51) um, among the base cells ``_159987_``
+  (``sg13g2_a21o_1``) and ``_159981_`` (``sg13g2_xnor2_1``) at a row
+  boundary. The detailed router reported no violation there. Run 14's DRC
+  had no marker.
 - The skew target of 0.02 ns was tried once outside the flow on round 2's
   database. Its stage reported -3.610 ns of setup after the skew step, which
   we did not explain, and it was stopped. The flow keeps the target of zero

@@ -27,7 +27,7 @@ The design is not signed off. The sign-off command has run in full on the GDS
 of run 15 (`runs/closure_run15.rst`). Setup at the slow corner misses by
 0.0007 ns on one endpoint, and every other timing, electrical, antenna,
 placement, grid, IR, LVS, equivalence, bench, coverage and mutant check
-passes. Its DRC had found one Metal2 spacing marker, with two of its decks still running, when this landed. What still fails is listed
+passes. Its DRC finished on every deck with one Metal2 notch marker. What still fails is listed
 in `signoff/pending` with its figure. Two rows start with `tool:`: the
 command's `rtl` check leaves 25 merged and 31 moved registers without
 partner, among them registers of the same name on both sides, and so finds
@@ -70,7 +70,7 @@ maximum RC for setup and at every corner for hold.
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants`, run 15 (`runs/05_hrdata_mutant.rst`) |
 | static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 15 |
 | LVS | layout matches | passes | sign-off `lvs`, run 15 |
-| DRC | no violation | run 15: one M2.b marker on the decks that finished, extra0 and extra4 still running; run 14: 0 markers on every deck | sign-off `drc` |
+| DRC | no violation | one marker, M2.b (Metal2 notch) at (840.96, 305.51) um; run 14 had none | sign-off `drc`, run 15 |
 | scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 15 |
 
 The change-order revision, from the sign-off command on `signoff/csd_eco.toml`
