@@ -89,20 +89,29 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_grt.odb flow/setup.tcl flow/detail_ro
 
 # ECO
 # The last timing misses are repaired on the routed database with its extracted parasitics,
-# in two rounds: the second one sees the wires that the first one routed again, and places
-# its cells by rule rather than through the resizer.
+# in three rounds: the resizer first, then two rounds that see the wires that the round
+# before routed again, and place their cells by rule rather than through the resizer.
 $(FLOW_BUILD)/%_slow.spef $(FLOW_BUILD)/%_fast.spef &: $(FLOW_BUILD)/%.odb flow/setup.tcl flow/extract.tcl
 	EXTRACT_DB=$* $(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/$*_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$*_extract.log; exit 1; }
 	grep '^extract:' $(FLOW_BUILD)/logs/$*_extract.log
 
-.SECONDARY: $(foreach stage,8_route 8_eco1,$(FLOW_BUILD)/$(stage)_slow.spef $(FLOW_BUILD)/$(stage)_fast.spef)
+.SECONDARY: $(foreach stage,8_route 8_eco1 8_eco2,$(FLOW_BUILD)/$(stage)_slow.spef $(FLOW_BUILD)/$(stage)_fast.spef)
 
 $(FLOW_BUILD)/8_eco1.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRAINTS)
 	ECO_MODE=repair ECO_IN=8_route ECO_OUT=8_eco1 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco1.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco1.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco1.log
 
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco1_slow.spef flow/eco.tcl $(CONSTRAINTS)
-	ECO_MODE=targeted ECO_IN=8_eco1 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
+# The rule rounds size and skew endpoints below the target, in slack at slow on the
+# extraction. The last round aims above zero, since its own reroute moves neighbouring
+# endpoints: run 15's last one went from +0.039 to -0.0007 ns in it.
+SKEW_TARGET ?= 0.0
+FINAL_SKEW_TARGET ?= 0.02
+$(FLOW_BUILD)/8_eco2.odb: $(FLOW_BUILD)/8_eco1_slow.spef flow/eco.tcl $(CONSTRAINTS)
+	ECO_MODE=targeted SKEW_TARGET=$(SKEW_TARGET) ECO_IN=8_eco1 ECO_OUT=8_eco2 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco2.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco2.log; exit 1; }
+	grep '^eco:' $(FLOW_BUILD)/logs/8_eco2.log
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco2_slow.spef flow/eco.tcl $(CONSTRAINTS)
+	ECO_MODE=targeted SKEW_TARGET=$(FINAL_SKEW_TARGET) ECO_IN=8_eco2 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco.log
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
