@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage build/csd/8_eco.odb
+open_stage build/csd/8_drc.odb
 
 # NET NAMES
 # A net may not share its name with an instance in a Verilog netlist. Run 14's tree named its
