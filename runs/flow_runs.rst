@@ -173,3 +173,14 @@ the flow are beside this file.
      - 0
      -
      - ``closure_run15.rst``, ``rc_calibration.rst`` (sign-off figures)
+   * - 16
+     - run 15's flow rebuilt from an empty build folder, ECO in three
+       rounds with a sizing rule, one net routed again for a DRC marker
+     - GDS after three ECO rounds
+     - +0.023
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1,184,930
+     - ``closure_run16.rst`` (sign-off figures)

@@ -125,6 +125,51 @@ foreach name [dict keys $after] {
 check "[llength $added] new cells in u_select, its region or beside a pin" [expr {$group ne "NULL" && [llength $strays] == 0}] \
   "$diodes diodes outside the region, [llength $strays] other cells elsewhere [expr {[llength $strays] > 0 ? "(first: [lindex $strays 0])" : ""}]"
 
+# TAP BUFFERS
+# A new cell of u_select outside its region must be a buffer beside the driver of the net that
+# it taps, within 20 um.
+set region_boxes {}
+if {$group ne "NULL"} {
+  foreach box [[$group getRegion] getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc in_region {inst} {
+  global region_boxes
+  lassign [$inst getLocation] x y
+  foreach box $region_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set dbu [$final getDbUnitsPerMicron]
+set taps 0
+set far {}
+foreach name $added {
+  set inst [$final findInst $name]
+  if {![in_select $name] || [in_region $inst] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    continue
+  }
+  incr taps
+  set input [$inst findITerm A]
+  set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $driver eq "NULL"} {
+    lappend far "$name is no buffer on a driven net"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance > 20.0} {
+    lappend far [format "%s is %.1f um from %s" $name $distance [[$driver getInst] getName]]
+  }
+}
+check "$taps cells of u_select outside its region are tap buffers" [expr {[llength $region_boxes] > 0 && [llength $far] == 0}] \
+  "[llength $far] elsewhere [expr {[llength $far] > 0 ? "(first: [lindex $far 0])" : ""}]"
+
 # CLOCK NET FANOUT
 set worst 0
 set worst_net ""

@@ -10,7 +10,7 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of flow run 15 (flow of commit `26c0ddd`), drawn
+The picture is the routed GDS of flow run 16 (flow of commit `dba8492`), drawn
 with Metal2 to TopMetal1, macros in gray with their names. The seven SRAMs
 line the core's edges with their pins toward the logic. `runs/csd_place.png`
 shows the placement with the cells colored by unit and the `u_select` region.
@@ -23,16 +23,18 @@ setup miss of run 14, proved equal by `make prove`. The outline stays the one
 fixed at the freeze, from 53% starting utilization: a core of 2,337.12 x
 1,459.08 um in a die of 2,357.28 x 1,481.76 um.
 
-The design is not signed off. The sign-off command has run in full on the GDS
-of run 15 (`runs/closure_run15.rst`). Setup at the slow corner misses by
-0.0007 ns on one endpoint, and every other timing, electrical, antenna,
-placement, grid, IR, LVS, equivalence, bench, coverage and mutant check
-passes. Its DRC finished on every deck with one Metal2 notch marker. What still fails is listed
-in `signoff/pending` with its figure. Two rows start with `tool:`: the
-command's `rtl` check leaves 25 merged and 31 moved registers without
-partner, among them registers of the same name on both sides, and so finds
-372 next states and 6 outputs unmatched. Its `equiv` and `gatesim` checks
-pass, and no check of our own stands in for `rtl`.
+The design is not signed off. Run 16 rebuilt every stage from an empty build
+folder (`runs/closure_run16.rst`). On its GDS the sign-off command passes
+every check it ran but `rtl`: setup is met at the slow corner by 0.023 ns and
+hold at the fast corner by 0.041 ns, and the electrical, antenna, placement,
+grid, IR, LVS, equivalence, bench, coverage and mutant checks pass. Its DRC
+was still running when this was written, and the DRC result of run 15 (one
+Metal2 notch, fixed by the flow's DRC stage since) is the last one that
+finished. What is still open is listed in `signoff/pending` with its figure.
+Two rows start with `tool:`: the command's `rtl` check leaves 25 merged and
+31 moved registers without partner, among them registers of the same name on
+both sides, and so finds 372 next states and 6 outputs unmatched. Its `equiv`
+and `gatesim` checks pass, and no check of our own stands in for `rtl`.
 
 The change-order revision (the dominance rule of the specification's
 change-order section) is built by `make eco` as an ECO on the base revision's
@@ -49,29 +51,30 @@ checkout.
 
 ## Targets and results
 
-Figures after routing come from the full sign-off run on run 15
-(`build/signoff/csd`, flow of commit `26c0ddd`), at the slow corner with
-maximum RC for setup and at every corner for hold.
+Figures after routing come from the sign-off command on run 16
+(`build/signoff/csd_main2`, flow of commit `dba8492`, every check but DRC), at
+the slow corner with maximum RC for setup and at every corner for hold, and
+from our own checks on the same database.
 
 | target | limit | result | from |
 |---|---|---|---|
-| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.0007 ns on 1 of 14,861 endpoints (func, slow) | sign-off `slack`, run 15 |
-| hold | 0 at slow, typical and fast | met in both modes at every corner, worst +0.035 ns (fast, SRAM data input) | sign-off `slack`, run 15 |
-| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, run 15 sign-off |
-| iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, run 15 sign-off |
-| size | 1.5 x 62,000 synthesized cells | passes (`size`) | sign-off, run 15 |
-| starting utilization | 53%, about 1.6:1 | 53%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | `make check-floorplan`, run 15 |
-| SRAM clock ahead of capture registers (R7) | every port | every port, by 0.11 to 0.36 ns to the earliest capture register | `make check-clocks`, run 15 |
-| u_select leaves and reserve (R8) | at most 6 sinks, 0.5 ns | 6 sinks, 1.501 ns | `make check-clocks`, run 15 |
-| routing | no overflow, no DRC marker | 0 overflow, 0 router violations | sign-off `routing`, run 15 |
-| antennas | none | none | sign-off `antenna`, run 15 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | sign-off `electrical`, run 15 |
-| coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off `coverage`, run 15 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants`, run 15 (`runs/05_hrdata_mutant.rst`) |
-| static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 15 |
-| LVS | layout matches | passes | sign-off `lvs`, run 15 |
-| DRC | no violation | one marker, M2.b (Metal2 notch) at (840.96, 305.51) um; run 14 had none | sign-off `drc`, run 15 |
-| scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 15 |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS +0.023 ns (func, slow) | sign-off `slack`, run 16 |
+| hold | 0 at slow, typical and fast | met in both modes at every corner, worst +0.041 ns (fast) | sign-off `slack`, run 16 |
+| worst burst | 6,600 cycles | 6,344 cycles | bench, `FIGURE burst_cycles`, run 16 sign-off |
+| iteration turnaround | 9 cycles | 3 cycles | bench, `FIGURE turnaround_cycles`, run 16 sign-off |
+| size | 1.5 x 62,000 synthesized cells | passes (`size`) | sign-off, run 16 |
+| starting utilization | 53%, about 1.6:1 | 53%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | `make check-floorplan`, run 16 |
+| SRAM clock ahead of capture registers (R7) | every port | every port, by 0.11 to 0.36 ns to the earliest capture register | `make check-clocks`, run 16 |
+| u_select leaves and reserve (R8) | at most 6 sinks, 0.5 ns | 6 sinks, 1.540 ns | `make check-clocks`, run 16 |
+| routing | no overflow, no DRC marker | 0 overflow, 0 router violations | sign-off `routing`, run 16 |
+| antennas | none | none | sign-off `antenna`, run 16 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | sign-off `electrical`, run 16 |
+| coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off `coverage`, run 16 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants`, run 16 |
+| static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 16 |
+| LVS | layout matches | passes | sign-off `lvs`, run 16 |
+| DRC | no violation | run 16 not finished; run 15 had one M2.b marker, which the DRC stage now removes | sign-off `drc`, run 15 |
+| scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 16 |
 
 The change-order revision, from the sign-off command on `signoff/csd_eco.toml`
 with every check but DRC (`build/signoff/csd_eco`, run 15, commit `6ad9ac0`):
