@@ -22,6 +22,7 @@ global_route -start_incremental
 # The patch stage lists the gates to copy, the new flops and the register pins to connect.
 # New cells join the region whose group holds the cells of u_select.
 source $eco_build/patch_ports.tcl
+
 set group NULL
 foreach region [$block getRegions] {
   foreach candidate [$region getGroups] {
@@ -128,8 +129,9 @@ proc slack {pin} {
 }
 
 set splits {}
+set tapped {}
 proc pick_net {names} {
-  global block splits center_x center_y
+  global block splits center_x center_y tapped
   set key [lindex $names 0]
   set nets [lmap name $names {$block findNet $name}]
   if {[dict exists $splits $key]} {
@@ -150,6 +152,9 @@ proc pick_net {names} {
     }
   }
   if {$best ne ""} {
+    if {[$block findNet [$best getName]] in [lmap name $names {$block findNet $name}]} {
+      dict set tapped [$best getName] $best
+    }
     return $best
   }
 
@@ -193,6 +198,45 @@ proc tie_net {value} {
   dict lappend tie_nets $value $net
   return $net
 }
+
+# The base's own loads on every net that the patch can tap, before the patch: their worst
+# setup slack and slew at placement parasitics.
+proc base_loads {net} {
+  global before
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [dict exists $before [[$iterm getInst] getName]]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc load_figures {net} {
+  set worst_slack 1e9
+  set worst_slew 0.0
+  foreach pin [base_loads $net] {
+    set worst_slack [expr {min($worst_slack, [slack $pin])}]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  return [list $worst_slack $worst_slew]
+}
+
+estimate_parasitics -placement
+set tap_candidates {}
+foreach entry [concat [lmap {cell entry} $copied {lindex $entry 2}] [lmap item $register_pins {list - [lindex $item 3]}]] {
+  foreach {input source} $entry {
+    if {[lindex $source 0] eq "nets"} {
+      foreach name [lindex $source 1] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $tap_candidates $name]} {
+          dict set tap_candidates $name [load_figures $net]
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $tap_candidates] base nets that the patch can tap"
 
 # New registers are scan flops, like every flop of the base.
 set flop_nets {}
@@ -468,31 +512,128 @@ foreach inst [dict values $new_flop_insts] {
 }
 check_supplies
 
+# TAP BUFFERS
+# The new loads on a tapped base net lie in the selection region, so the net gains the wire
+# from its driver to the region. On run 15 the value net of a sg13g2_nand2_1 in u_stat then
+# carried 177 fF at 1.64 ns, and 28 of u_stat's own endpoints missed setup by up to 0.289 ns.
+# Where the patch costs a net's base loads setup slack or slew, a buffer of the patch beside
+# the driver takes the new loads, and the base net keeps its own wire. Taps are buffered worst
+# first, within the cells that the budget leaves. Worst is the smaller of the setup slack and
+# the slew margin against the cells' limit at slow (2.507 ns).
+estimate_parasitics -placement
+set cell_budget 150
+set tap_reserve 11
+set tap_list {}
+dict for {name net} $tapped {
+  lassign [dict get $tap_candidates $name] slack_before slew_before
+  lassign [load_figures $net] slack_after slew_after
+  set lost [expr {$slack_before - $slack_after}]
+  set slowed [expr {$slew_after - $slew_before}]
+  if {($lost > 0.01 && $slack_after < 0.2) || ($slowed > 0.2 && $slew_after > 1.0)} {
+    set margin [expr {min($slack_after, 2.507 - $slew_after)}]
+    lappend tap_list [list $margin $name $slack_before $slack_after $slew_before $slew_after]
+  }
+}
+set taps {}
+proc tap {name} {
+  global tapped added taps
+  set net [dict get $tapped $name]
+  set driver [$net getFirstOutput]
+  set buffer [new_inst sg13g2_buf_2 eco_tap[llength $taps]]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set branch [new_net eco_tap[llength $taps]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in $added && [$iterm getInst] ne $buffer} {
+      connect $iterm $branch
+    }
+  }
+  connect [$buffer findITerm A] $net
+  connect [$buffer findITerm X] $branch
+  lappend taps $buffer
+  dict unset tapped $name
+  return $buffer
+}
+
+# Two cells of the budget are kept for the patch's own paths, which are measured after
+# repair. The estimate reads these long nets optimistic: on run 16 the entry enables read
+# 2.0 to 2.2 ns of slew here and 2.86 ns at sign-off where they were left without a tap.
+set tap_room [expr {$cell_budget - $tap_reserve - [llength $added]}]
+set tap_list [lsort -real -index 0 $tap_list]
+puts "eco: [dict size $tapped] base nets tapped, [llength $tap_list] slowed by the patch"
+set chosen {}
+foreach item $tap_list {
+  lassign $item margin name slack_before slack_after slew_before slew_after
+  if {[llength $chosen] >= $tap_room} {
+    puts [format "eco: no tap buffer on %s, %.3f ns of slack and %.3f ns of slew with the patch" $name $slack_after $slew_after]
+    continue
+  }
+  lappend chosen $name
+  tap $name
+  puts [format "eco: tap buffer on %s, base loads %.3f ns before the patch, %.3f ns with it, slew %.3f to %.3f ns" \
+    $name $slack_before $slack_after $slew_before $slew_after]
+}
+puts "eco: [llength $taps] tap buffers on slowed nets"
+if {[llength $taps] > 0} {
+  legalize $taps
+}
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Only the patch may change: every start cell and net is held but the registers of u_select
 # that the patch connects to, and the repairs size the new cells and buffer their own nets.
-set held_insts {}
-set held_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![dict exists $touched_insts [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
+proc hold_start {} {
+  global block before touched_insts added held_insts held_nets
+  set held_insts {}
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![dict exists $touched_insts [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
   }
-}
-set new_nets {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set new_nets [[$iterm getNet] getName] 1
+  set new_nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set new_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $new_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
     }
   }
 }
-foreach net [$block getNets] {
-  if {![dict exists $new_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+
+proc release_start {} {
+  global held_insts held_nets
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
 }
+
+# Repair cells join the region with the patch. Repair also sizes patch cells up in place, so
+# every new cell is legalized again; on run 15 two sg13g2_nor4_2 left that way overlapped
+# their neighbours and the router kept four shorts.
+proc take_repair_cells {} {
+  global block before added group
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && $inst ni $added} {
+      lappend added $inst
+      $group addInst $inst
+    }
+  }
+  legalize $added
+  estimate_parasitics -placement
+}
+
+hold_start
 estimate_parasitics -placement
 puts [format "eco: before repair, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), placement parasitics" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -508,27 +649,50 @@ puts [format "eco: before repair, patch setup slack %.3f ns (slow), hold slack %
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+release_start
+take_repair_cells
+puts [format "eco: after repair, patch setup slack %.3f ns (slow), hold slack %.3f ns (fast)" \
+  [get_property [find_timing_paths -to $patch_ends -path_delay max -corner slow] slack] \
+  [get_property [find_timing_paths -to $patch_ends -path_delay min -corner fast] slack]]
 
-# Repair cells join the region with the patch. Repair also sizes patch cells up in place, so
-# every new cell is legalized again; on run 15 two sg13g2_nor4_2 left that way overlapped
-# their neighbours and the router kept four shorts.
-set repair_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && $inst ni $added} {
-    lappend added $inst
-    lappend repair_cells $inst
-    $group addInst $inst
+# PATCH PATH TAPS
+# A patch endpoint still below 0.15 ns after repair gets a tap buffer on every tapped base net
+# of its worst path, within the budget, and the new nets are repaired again. On run 16 the
+# patch's floor_value[1] read -0.099 ns here and missed by 0.172 ns at sign-off, behind two
+# sg13g2_buf_1 of u_stat that drove the wire to the region. Path objects do not outlive the
+# next timing update, so the nets are read out first.
+set late {}
+foreach path [find_timing_paths -to $patch_ends -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0.15] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL" && [dict exists $tapped [$net getName]] && [$net getName] ni $late} {
+      lappend late [$net getName]
+    }
   }
 }
-legalize $added
-estimate_parasitics -placement
-puts [format "eco: after repair, patch setup slack %.3f ns (slow), hold slack %.3f ns (fast)" \
+set late_taps {}
+foreach name $late {
+  if {[llength $added] >= $cell_budget - 1} {
+    puts "eco: no room for a tap buffer on $name"
+    continue
+  }
+  lappend late_taps [tap $name]
+  puts "eco: tap buffer on $name, on a patch path below 0.15 ns"
+}
+if {[llength $late_taps] > 0} {
+  legalize $late_taps
+  hold_start
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  release_start
+  take_repair_cells
+}
+puts [format "eco: %d tap buffers in all, patch setup slack %.3f ns (slow), hold slack %.3f ns (fast)" [llength $taps] \
   [get_property [find_timing_paths -to $patch_ends -path_delay max -corner slow] slack] \
   [get_property [find_timing_paths -to $patch_ends -path_delay min -corner fast] slack]]
 

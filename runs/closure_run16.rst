@@ -143,8 +143,8 @@ DRC
 ---
 
 The DRC of the GDS before the DRC stage (the database that the command
-first judged) found the M2.b marker of run 15 again, in its back-end deck,
-and nothing in four other decks::
+first judged) finished on every deck in 8,991 s with one marker, the M2.b
+marker of run 15::
 
     5.17. M2.b: Min. Metal2 space or notch: 0.21 um, at (840.96, 305.51)
 

@@ -273,6 +273,81 @@ change order's views, and the SDC read back gives the sign-off figure (setup
 -0.289 ns at slow). The patched bench gives a worst burst of 6,344 cycles and
 a turnaround of 3 cycles.
 
+On run 16's final database
+--------------------------
+
+Run 16's base database differs from run 15's only after detailed routing,
+so the patch, its synthesis count and its placement repeat. The fix for
+run 15's misses is a tap buffer of the patch (``sg13g2_buf_2``, named in
+``u_select``) beside the driver of a tapped base net, which takes the new
+loads, so that the base net keeps its own wire. ``scripts/check_frozen.tcl``
+now requires every cell of ``u_select`` outside its region to be such a
+buffer within 20 um of the driver that it taps; it failed as it must on a
+copy with one tap buffer moved by 100 um::
+
+    frozen: 16 cells of u_select outside its region are tap buffers FAIL 1 elsewhere (first: u_select/eco_tap0 is 101.9 um from _174519_)
+
+Before the patch the stage measures the worst setup slack and slew of each
+candidate net's base loads at placement parasitics, and again with the patch
+placed. Of 65 tapped nets, 20 lose slack or slew to the patch. The budget
+leaves room for about 16 taps beside the patch's 124 cells and the 8 buffers
+that repair adds for the patch's own fanout. Three versions ran through
+routing and the sign-off command (every check but DRC and rtl):
+
+==================================  ========  ========  ========  ========
+figure                              A         B         C         D
+==================================  ========  ========  ========  ========
+taps before repair, by margin       16        8         16        15
+taps on patch paths after repair    0         3         1         2
+cells added (``cells_added``)       148       143       149       149
+setup WNS, slow (ns)                -0.172    -0.183    -0.262    -0.072
+endpoints below zero                2         15        16        3
+slew pins over at slow              0         3         0         0
+==================================  ========  ========  ========  ========
+
+A tapped the 16 nets with the least margin (the smaller of base slack and
+slew margin against 2.507 ns), and every base endpoint of ``u_stat`` then
+met setup and slew. Two endpoints of the patch missed, ``floor_value[1]``
+behind two ``sg13g2_buf_1`` of ``u_stat`` whose net had not slowed enough to
+be a candidate::
+
+     5  169.1677    0.8706    0.8607    9.2898 v place17114/X (sg13g2_buf_1)
+     9  121.8541    0.6297    0.8163   10.1062 v place17112/X (sg13g2_buf_1)
+     1   36.1665    0.2140    0.5200   10.6262 v u_select/eco_1598_/Y (sg13g2_nand2b_2)
+
+B tapped only candidates with less than 0.3 ns of margin and spent the
+rest on the nets of patch paths still below 0.05 ns after repair. That fixed
+``floor_value[1]``, but the entry enables of ``u_stat`` that it left untapped
+read 2.0 to 2.2 ns of slew at placement parasitics and 2.86 ns at sign-off,
+and carried 15 patch endpoints below zero::
+
+     2  110.0694    2.8594    2.2725    8.1739 ^ _220453_/Y (sg13g2_nor4_1)
+     1    7.6693    0.1227    0.9799    9.1538 ^ u_select/eco_1566_/X (sg13g2_mux4_1)
+
+C tapped by margin as A did and kept one cell for the patch paths, taking
+every patch path below 0.15 ns after repair, since the estimate had read the
+patch 0.07 ns better than sign-off on A. Its one tap went to ``net17171``,
+and ``net17112`` (the net of ``place17112``) found no room. Its worst path
+then ran through an entry enable that a tap did not help, since the base net
+of the ``sg13g2_nor4_1`` is slow on its own (2.35 ns of slew at sign-off).
+D, the stage as committed, keeps two cells for the patch paths and taps
+both nets. It misses by 0.072 ns on 3 endpoints, the worst behind a tap
+buffer that drives the wire to the region::
+
+     7  192.4156    0.5039    0.6303    9.3845 v place17111/X (sg13g2_buf_2)
+     3  128.8477    0.3458    0.5201    9.9046 v u_select/eco_tap5/X (sg13g2_buf_2)
+     1   60.7002    0.3117    0.5505   10.4550 v u_select/eco_1600_/Y (sg13g2_nand2b_2)
+
+The ranking of the taps depends on placement estimates that read these long
+nets optimistic, so one tap more or less moves the worst patch path between
+the value nets and the entry enables. The patch's own repair also builds a
+chain of three fanout buffers on the selected enable (``fanout30160`` to
+``fanout30158``, 0.8 ns), where a tree would take one level.
+
+D's own checks pass: the frozen check (17 tap buffers, each within 20 um of
+its driver, and 4 diodes outside the region), its fault run, and the scan
+shift through all 8 chains.
+
 Range of the rule
 -----------------
 
@@ -293,7 +368,12 @@ Not run or not checked
 - ``make eco`` under ``build/csd_eco``: the base's final database was run 14's
   while its synthesis was already run 15's, and the ECO needs both from one run.
 - ``drc``, ``mutants``, ``lock``, ``record`` and ``faults`` of the change order's
-  configuration.
+  configuration on run 15. On run 16, ``drc``, ``rtl`` and ``mutants`` were
+  not run on version D; a DRC of version B was started and had not finished
+  when this record was written.
+- Versions A to C were built by the stage as it stood at each try; D is the
+  committed stage (``tap_reserve`` 11), built in a scratch folder and copied
+  to ``build/csd_eco``.
 - The mutants of the patched RTL. Coverage of all runs of the patched bench
   is 99.5% of lines and 99.1% of branches, and the goals (cells added and
   moved, burst, turnaround, die area) pass.

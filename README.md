@@ -39,15 +39,16 @@ and `gatesim` checks pass, and no check of our own stands in for `rtl`.
 The change-order revision (the dominance rule of the specification's
 change-order section) is built by `make eco` as an ECO on the base revision's
 final database, with its own sign-off configuration, `signoff/csd_eco.toml`
-(`runs/eco_change_order.rst`). On run 15 it adds 132 cells and moves none,
-and the sign-off command, run with every check but DRC, passes the frozen,
-equivalence, bench, LVS, IR and routing checks. It misses setup by 0.289 ns
-and slew on 3 pins inside the statistic unit, because the patch's loads on
-that unit's write nets add the wire to the `u_select` region.
-The rule's range limit (the 16-bit copy saturates for a
-first statistic from 65,536 up) is an open row in `signoff/pending`. Release
-1.0 waits for both revisions to pass through `make signoff` from a clean
-checkout.
+(`runs/eco_change_order.rst`). On run 16 it adds 149 cells, among them 17
+tap buffers that keep the patch's long wires off the statistic unit's nets,
+and moves none. The sign-off command, run with every check but DRC and rtl,
+passes the frozen, equivalence, bench, electrical, antenna and routing
+checks, and misses setup by 0.072 ns on 3 of the patch's own endpoints,
+behind a tap buffer that drives the wire to the `u_select` region. Its DRC
+has not finished on this build. The rule's range limit (the 16-bit copy
+saturates for a first statistic from 65,536 up) is an open row in
+`signoff/pending`. Release 1.0 waits for both revisions to pass through
+`make signoff` from a clean checkout.
 
 ## Targets and results
 
@@ -77,21 +78,21 @@ from our own checks on the same database.
 | scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 16 |
 
 The change-order revision, from the sign-off command on `signoff/csd_eco.toml`
-with every check but DRC (`build/signoff/csd_eco`, run 15, commit `6ad9ac0`):
+with every check but DRC and rtl (run 16, stage of this README's commit):
 
 | target | limit | result | from |
 |---|---|---|---|
-| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.289 ns on 28 of 14,901 endpoints, in `u_stat` | sign-off `slack` |
-| hold | 0 at every corner | met | sign-off `slack` |
-| slew | Liberty's limits | 3 pins over at slow (2.749 ns against 2.507) | sign-off `electrical` |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS -0.072 ns on 3 of 14,901 endpoints, into the patch's `floor_value` | sign-off `slack` |
+| hold | 0 at every corner | met, worst +0.041 ns (fast) | sign-off `slack` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | sign-off `electrical` |
 | worst burst | 6,600 cycles | 6,344 cycles | patched bench |
 | iteration turnaround | 9 cycles | 3 cycles | patched bench |
-| cells added | 150 | 132 | sign-off `goals` |
+| cells added | 150 | 149 | sign-off `goals` |
 | cells moved | 200 | 0 | sign-off `goals` |
-| frozen cells, clock tree and macros | unchanged | unchanged, clock nets at most 8 sinks | sign-off `frozen`, `make eco-frozen` |
-| static IR drop | 3% per rail | 0.18% | sign-off `ir` |
-| LVS, antennas, routing | pass | pass | sign-off |
-| DRC | no violation | not run | |
+| frozen cells, clock tree and macros | unchanged | unchanged, clock nets at most 8 sinks, 17 tap buffers beside their drivers | sign-off `frozen`, `make eco-frozen` |
+| static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS | sign-off `ir` |
+| LVS, antennas, routing, equivalence, gatesim | pass | pass | sign-off |
+| DRC | no violation | not finished | |
 | scan | every chain shifts | 8 chains, 7,119 flops | `scripts/scan_shift.py` on the change order's netlist |
 
 ## Layout of the repository
@@ -137,6 +138,8 @@ eco`) on the base's final database with its views, runs the command on
 `signoff/csd_eco.toml` and the change order's own checks (frozen cells and
 clock leaves, and the scan shift of its netlist). Stage by stage: `make
 synth`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, all under
-`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. The flow
-takes about three hours on 8 threads, and the sign-off's DRC about four
-hours more for each revision, most of it in the latch-up deck.
+`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. On run 16
+the base flow took about two hours on 8 threads (45 minutes to detailed
+routing, the rest in the three ECO rounds), the change order about 40
+minutes on 4, and the sign-off's DRC about two and a half hours for each
+revision, most of it in two decks (front end and latch-up).
