@@ -155,13 +155,21 @@ um apart. The technology LEF gives the router no notch rule for Metal2, so it
 reports none. ``flow/drc_fix.tcl`` routes that net again from its pins after
 the last ECO round; the rerouted net has no such jog, and a space check of
 Metal2 around the marker finds nothing there. The sign-off command's DRC on
-the new GDS was still running at the time of this record.
+the new GDS (``--only drc``, ``build/signoff/csd_drc2``) then finished on
+every deck with no marker::
+
+    FAIL  drc          3 of 4 items passed, 7846 s
+            fail pending/*: nothing fails under the pending row csd:drc: remove the row
+
+The row is removed. With it the base revision's only open checks are the
+``rtl`` rows that start with ``tool:`` and the record, which waits for them.
 
 Not checked
 -----------
 
-- The DRC of the GDS with the DRC stage had not finished when this record
-  was written; its latch-up and front-end decks take about three hours.
+- The sign-off command ran in two parts (``--only`` every check but DRC, and
+  DRC alone) on the same GDS, not as one ``make signoff`` from a clean
+  checkout.
 - The worst slack that the rule rounds print after their edits, which read
   -7.161 and -3.850 ns, is not explained (section The rule rounds).
 - Round 1 of run 16 ran before the rule rounds gained the sizing rule, and

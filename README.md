@@ -28,9 +28,8 @@ folder (`runs/closure_run16.rst`). On its GDS the sign-off command passes
 every check it ran but `rtl`: setup is met at the slow corner by 0.023 ns and
 hold at the fast corner by 0.041 ns, and the electrical, antenna, placement,
 grid, IR, LVS, equivalence, bench, coverage and mutant checks pass. Its DRC
-was still running when this was written, and the DRC result of run 15 (one
-Metal2 notch, fixed by the flow's DRC stage since) is the last one that
-finished. What is still open is listed in `signoff/pending` with its figure.
+finished on every deck with no marker, after the flow's DRC stage had routed
+again the one net that held run 15's Metal2 notch. What is still open is listed in `signoff/pending` with its figure.
 Two rows start with `tool:`: the command's `rtl` check leaves 25 merged and
 31 moved registers without partner, among them registers of the same name on
 both sides, and so finds 372 next states and 6 outputs unmatched. Its `equiv`
@@ -53,7 +52,8 @@ saturates for a first statistic from 65,536 up) is an open row in
 ## Targets and results
 
 Figures after routing come from the sign-off command on run 16
-(`build/signoff/csd_main2`, flow of commit `dba8492`, every check but DRC), at
+(`build/signoff/csd_main2` and, for DRC, `build/signoff/csd_drc2`, flow of
+commit `dba8492`), at
 the slow corner with maximum RC for setup and at every corner for hold, and
 from our own checks on the same database.
 
@@ -74,7 +74,7 @@ from our own checks on the same database.
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants`, run 16 |
 | static IR drop | 3% per rail | 0.14% on VDD, 0.18% on VSS (TopMetal2 assumed at 100 um) | sign-off `ir`, run 16 |
 | LVS | layout matches | passes | sign-off `lvs`, run 16 |
-| DRC | no violation | run 16 not finished; run 15 had one M2.b marker, which the DRC stage now removes | sign-off `drc`, run 15 |
+| DRC | no violation | none, every deck (7,846 s) | sign-off `drc`, run 16 (`build/signoff/csd_drc2`) |
 | scan | every chain shifts | 8 chains, 7,099 flops | `scripts/scan_shift.py` on the final netlist, run 16 |
 
 The change-order revision, from the sign-off command on `signoff/csd_eco.toml`
