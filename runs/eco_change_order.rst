@@ -344,6 +344,14 @@ the value nets and the entry enables. The patch's own repair also builds a
 chain of three fanout buffers on the selected enable (``fanout30160`` to
 ``fanout30158``, 0.8 ns), where a tree would take one level.
 
+A fifth try, D with ``sg13g2_buf_4`` taps in place of ``sg13g2_buf_2``, read
+-0.063 ns on 12 endpoints (``--only slack``), its worst again through an
+entry enable (``u_stat.op3`` into ``floor_value[6]``), so the stage keeps
+``sg13g2_buf_2``. The remaining miss is listed in ``signoff/pending``. The
+next steps are a tree in place of the fanout chain on the selected enable,
+and taps ranked on the extraction of a first routed build rather than on
+placement estimates.
+
 D's own checks pass: the frozen check (17 tap buffers, each within 20 um of
 its driver, and 4 diodes outside the region), its fault run, and the scan
 shift through all 8 chains.
