@@ -352,6 +352,10 @@ next steps are a tree in place of the fanout chain on the selected enable,
 and taps ranked on the extraction of a first routed build rather than on
 placement estimates.
 
+``make eco-views`` wrote D's views. Their SDC read back gives the sign-off
+figure (setup -0.072 ns at slow), and their Liberty models are within
+0.44 ps of the block's own timing at each corner.
+
 D's own checks pass: the frozen check (17 tap buffers, each within 20 um of
 its driver, and 4 diodes outside the region), its fault run, and the scan
 shift through all 8 chains.
