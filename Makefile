@@ -232,8 +232,9 @@ check-clocks: $(FLOW_BUILD)/9_final.odb
 
 # Shift through every scan chain of the final netlist.
 NETLIST ?= build/csd/9_final.v
+SCAN_WORK ?= build/scan_shift/run
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(NETLIST) --work $(SCAN_WORK)
 
 # Both runs must fail: the cut SCD in the trace, the low SCE in the simulation.
 scan-shift-selftest:
@@ -246,13 +247,18 @@ scan-shift-selftest:
 own-checks: xcheck check-floorplan check-clocks scan-shift
 
 # The full sign-off of both revisions: every stage to GDS, the command in both modes, then
-# our own checks. A failing verdict of the base revision does not stop the change order,
-# which is built on the base's final database either way, but make fails at the end.
+# our own checks. The change order is built on the base's final database and signed off
+# while the base revision's sign-off runs (each DRC takes over two hours, on one thread for
+# its longest decks). A failing verdict of either revision does not stop the other (-k),
+# but make fails at the end.
 signoff: $(FLOW_BUILD)/9_final.gds views
+	$(MAKE) --no-print-directory -k -j2 base-signoff eco-signoff
+
+.PHONY: base-signoff
+base-signoff: $(FLOW_BUILD)/9_final.gds views
 	status=0; \
 	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 own-checks || status=1; \
 	exit $$status
 
 include eco/eco.mk

@@ -87,15 +87,15 @@ eco: eco-count $(ECO_BUILD)/9_final.gds
 eco-signoff: eco eco-views
 	status=0; \
 	signoff run signoff/csd_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd_eco || status=1; \
-	$(MAKE) --no-print-directory eco-frozen || status=1; \
-	$(MAKE) --no-print-directory eco-frozen-selftest || status=1; \
-	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-frozen || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-frozen-selftest || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-scan-shift || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
 # The base revision's view rules on the change order's final database.
 eco-views: $(ECO_BUILD)/9_final.gds
-	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_BUILD)/9_final.odb VIEWS=$(ECO_BUILD)/views VIEW_LOGS=$(ECO_BUILD)/logs view-files
+	$(MAKE) --no-print-directory -j1 VIEWS_DB=$(ECO_BUILD)/9_final.odb VIEWS=$(ECO_BUILD)/views VIEW_LOGS=$(ECO_BUILD)/logs view-files
 
 # Every cell outside u_select, every macro and clock tree cell as in the start, and no clock
 # net over 8 sinks.
@@ -112,4 +112,4 @@ eco-frozen-selftest: $(ECO_BUILD)/9_final.odb
 	grep '^frozen: .*cells outside u_select unchanged .*FAIL 1 changed' $(ECO_BUILD)/logs/check_frozen_fault.log
 
 eco-scan-shift: $(ECO_BUILD)/9_final.odb
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/9_final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/9_final.v SCAN_WORK=$(ECO_BUILD)/scan_shift
