@@ -26,6 +26,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # 15 minutes of synthesis, and its gates are mapped again anyway.
 export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_canonicalize.tcl)
 
 # Only the ORFS floorplan reads this. Our scan stage removes the ABC buffers itself.
 export REMOVE_ABC_BUFFERS = 1
