@@ -62,7 +62,17 @@ $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/patch_ports.tcl eco/eco.tcl eco/netlist.tcl
 	$(ECO_RUN) eco/eco.tcl > $(ECO_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(ECO_BUILD)/logs/8_eco.log | grep -v 'scan after'
 
-$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/8_eco.odb eco/final.tcl flow/setup.tcl $(CONSTRAINTS)
+# The routed patch on its extraction at sign-off's corners, then its cells sized where a path
+# is still below the target.
+$(ECO_BUILD)/8_eco_slow.spef $(ECO_BUILD)/8_eco_fast.spef &: $(ECO_BUILD)/8_eco.odb flow/setup.tcl flow/extract.tcl
+	EXTRACT_DIR=$(ECO_BUILD) EXTRACT_DB=8_eco $(OPENROAD) flow/extract.tcl > $(ECO_BUILD)/logs/8_eco_extract.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco_extract.log; exit 1; }
+	grep '^extract:' $(ECO_BUILD)/logs/8_eco_extract.log
+
+$(ECO_BUILD)/8_eco_size.odb: $(ECO_BUILD)/8_eco.odb $(ECO_BUILD)/8_eco_slow.spef $(ECO_BUILD)/8_eco_fast.spef eco/resize.tcl flow/setup.tcl $(CONSTRAINTS)
+	$(ECO_RUN) eco/resize.tcl > $(ECO_BUILD)/logs/8_eco_size.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco_size.log; exit 1; }
+	grep '^eco:' $(ECO_BUILD)/logs/8_eco_size.log
+
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/8_eco_size.odb eco/final.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(ECO_RUN) eco/final.tcl > $(ECO_BUILD)/logs/9_final.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
 	grep '^final:' $(ECO_BUILD)/logs/9_final.log
 
@@ -84,9 +94,10 @@ eco: eco-count $(ECO_BUILD)/9_final.gds
 
 # SIGN-OFF
 # The sign-off command on the change order's configuration, then our own checks.
-eco-signoff: eco eco-views
+eco-signoff: eco
 	status=0; \
-	signoff run signoff/csd_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd_eco || status=1; \
+	signoff run signoff/csd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csd_eco || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-views || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-frozen || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-frozen-selftest || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-scan-shift || status=1; \

@@ -2,7 +2,7 @@ source flow/setup.tcl
 set_thread_count $::env(ECO_THREADS)
 set eco_build $::env(ECO_BUILD)
 set ::clock_tree_built 1
-open_stage $eco_build/8_eco.odb
+open_stage $eco_build/8_eco_size.odb
 
 # NET NAMES
 # A net may not share its name with an instance in a Verilog netlist.
