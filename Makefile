@@ -49,7 +49,7 @@ $(FLOW_BUILD)/verilog_files.txt: flow-force
 	@echo $(VERILOG_FILES) | cmp -s - $@ || echo $(VERILOG_FILES) > $@
 
 # ABC can hang without a terminal when TMPDIR is a long path, so it gets /tmp.
-$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/verilog_files.txt $(VERILOG_FILES) flow/config.mk
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/verilog_files.txt $(VERILOG_FILES) flow/config.mk flow/synth_canonicalize.tcl
 	$(ORFS) clean_synth > /dev/null
 	TMPDIR=/tmp $(ORFS) VERILOG_FILES="$(VERILOG_FILES)" synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
 	cp $(FLOW_BUILD)/orfs/results/ihp-sg13g2/csd/base/1_2_yosys.v $@
@@ -247,18 +247,22 @@ scan-shift-selftest:
 own-checks: xcheck check-floorplan check-clocks scan-shift
 
 # The full sign-off of both revisions: every stage to GDS, the command in both modes, then
-# our own checks. The change order is built on the base's final database and signed off
-# while the base revision's sign-off runs (each DRC takes over two hours, on one thread for
-# its longest decks). A failing verdict of either revision does not stop the other (-k),
-# but make fails at the end.
-signoff: $(FLOW_BUILD)/9_final.gds views
-	$(MAKE) --no-print-directory -k -j2 base-signoff eco-signoff
+# our own checks and the views. The change order is built on the base's final database and
+# signed off while the base revision's sign-off runs, since each DRC takes over two hours
+# (its longest decks run on one thread). A failing verdict of either revision does not stop
+# the other (-k), but make fails at the end. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW_BUILD)/9_final.gds
+	$(MAKE) --no-print-directory -k -j3 base-signoff eco-signoff base-views
 
-.PHONY: base-signoff
-base-signoff: $(FLOW_BUILD)/9_final.gds views
+.PHONY: base-signoff base-views
+base-signoff: $(FLOW_BUILD)/9_final.gds
 	status=0; \
-	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) --out build/signoff/csd || status=1; \
+	signoff run signoff/csd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csd || status=1; \
 	$(MAKE) --no-print-directory -j1 own-checks || status=1; \
 	exit $$status
+
+base-views: $(FLOW_BUILD)/9_final.gds
+	$(MAKE) --no-print-directory -j1 views
 
 include eco/eco.mk
