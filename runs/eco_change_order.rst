@@ -360,6 +360,69 @@ D's own checks pass: the frozen check (17 tap buffers, each within 20 um of
 its driver, and 4 diodes outside the region), its fault run, and the scan
 shift through all 8 chains.
 
+Post-route repair of the patch
+------------------------------
+
+D's miss is a ranking made on placement estimates, and its own report at
+the end of the ECO read +0.291 ns on the nominal extraction where sign-off
+read -0.072 ns. A new stage, ``eco/resize.tcl``, repairs the routed patch
+on its own extraction at sign-off's corners (``flow/extract.tcl`` with
+``EXTRACT_DIR``, 1.12 and 0.88 of the nominal capacitance), which read
+-0.072 ns on D, as sign-off did. Only cells that the change order added
+change, and none is added. Two rules run on the paths below 0.03 ns, each
+change measured on the endpoint and on the net that feeds the cell:
+
+- A tap buffer moves up the base buffer chain that it hangs on, to a net
+  with fewer than 8 loads, beside that net's driver. Every candidate place is
+  judged on the placement estimate of the nets that it changes, the current
+  one too.
+- A patch cell takes a larger size of the same function.
+
+Then the changed cells are legalized with every other cell held, their nets
+and the nets that a tap left are routed again, and antennas and fill are
+checked as in the ECO stage. The first extraction of D showed another
+fault. The tap buffers' nets share their names with the buffers, and SPEF's
+``net:N`` nodes were then read as pins of the buffer (504 warnings
+``STA-1652``), so the tap nets had no parasitics. Both the
+extraction and the stage now rename such nets, as the final stage already
+did.
+
+On D (run 16's base), sizing alone took ``eco_tap5`` to ``sg13g2_buf_8``
+and ``eco_1599_`` to ``sg13g2_mux2_2`` and left ``floor_value[1]`` at
+-0.019 ns and ``floor_high`` at -0.016 ns, both behind two base buffers of
+a chain ahead of their taps::
+
+     5    0.170    0.874    0.863    9.293 v place17114/X (sg13g2_buf_1)
+     8    0.062    0.324    0.597    9.889 v place17112/X (sg13g2_buf_1)
+     2    0.071    0.077    0.272   10.162 v u_select/eco_tap16/X (sg13g2_buf_8)
+
+With the tap rule first, the stage moved three taps and sized none::
+
+    eco: tap u_select/eco_tap5 from net17111 to _086398_, u_select/floor_value[0]$_SDFFCE_PN1P_/D 0.134 ns on the estimate
+    eco: tap u_select/eco_tap16 from net17112 to net17114, u_select/floor_value[1]$_SDFFCE_PN1P_/D 0.170 ns on the estimate
+    eco: tap u_select/eco_tap15 from net17171 to _085246_, u_select/floor_high$_DFF_P_/D 0.117 ns on the estimate
+
+Its reroute of 9 nets ended with no router violation and no antenna.
+
+=================================  ==========  ==========
+extraction at slow                 D           D repaired
+=================================  ==========  ==========
+setup WNS (ns)                     -0.072      +0.010
+worst patch endpoint (ns)          -0.072      +0.016
+worst base endpoint (ns)           +0.010      +0.010
+hold WNS at fast (ns)              +0.032      +0.032
+cells added                        149         149
+=================================  ==========  ==========
+
+The worst endpoint is now a base one (``u_corr.read_word[16]``, +0.023 ns
+at sign-off). The worst patch path still runs through a tap behind a base
+chain that read above 0.03 ns on the estimate before routing
+(``place17117`` and ``place17116`` ahead of ``eco_tap1``, into
+``floor_value[2]``). Where the tap rule should look, above the target, is
+left for a later run, and the thin margin is why. These figures come from
+our own extraction of the repaired database. Sign-off of the repaired
+change order runs in run 17, on the new base.
+
 Range of the rule
 -----------------
 
