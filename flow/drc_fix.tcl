@@ -12,11 +12,16 @@ set nets {_071369_}
 
 remove_fillers
 global_route -start_incremental
+# The list belongs to one netlist. A net that another synthesis does not have is reported and
+# left out, and that run's sign-off DRC is what shows whether its own router left a notch.
+set routed 0
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "drc: no net $name"
+    puts "drc: no net $name in this netlist, left out"
+    continue
   }
+  incr routed
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
@@ -31,5 +36,5 @@ if {![design_is_routed]} {
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 check_supplies
-puts "drc: [llength $nets] nets routed again"
+puts "drc: $routed nets routed again"
 write_db build/csd/8_drc.odb
