@@ -184,3 +184,14 @@ the flow are beside this file.
      - 0
      - 1,184,930
      - ``closure_run16.rst`` (sign-off figures)
+   * - 17
+     - ROMs and arrays mapped before ``memory_dff``, no FSM extraction;
+       ``make signoff`` of both revisions from an empty build folder
+     - GDS after two ECO rounds (the third had nothing to repair)
+     - +0.022
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 1,161,252
+     - ``signoff_run17.rst`` (sign-off figures)

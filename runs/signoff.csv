@@ -1,0 +1,16 @@
+name,figure,value
+csd,bench_burst_cycles,6344
+csd,bench_turnaround_cycles,3
+csd,cell_area_um2,1.16125e+06
+csd,core_area_um2,3.41005e+06
+csd,die_area_um2,3.49292e+06
+csd,excepted_endpoints,318
+csd,exceptions,12
+csd,hold_slack_ns,0.038933
+csd,max_delays_ns,8
+csd,period_ns,8.138
+csd,power_mw,48.5331
+csd,setup_slack_ns,0.021722
+csd,synth_cells,120126
+csd,timed_endpoints,30138
+csd,wire_length_um,4.16223e+06
