@@ -9,9 +9,9 @@ no cell in that margin. ``make views`` writes the abstract LEF, the netlists,
 the SPEF and Liberty of three corners and the SDC of both modes into
 ``build/csd/views/``, next to the GDS.
 
-Physical figures in these notes are those of flow run 15 after its two ECO
-rounds (flow of commit ``26c0ddd``, RTL of commit ``252f623``), unless a line
-says otherwise.
+Physical figures in these notes are those of flow run 18, the release run of
+``make signoff`` from an empty build folder at commit ``d964e9e`` (RTL of
+commit ``252f623``), unless a line says otherwise.
 
 Pins
 ----
@@ -97,12 +97,12 @@ typical corner.
 ====  ===========  ==================  ==================
 rail  feed points  drop in the block   left for the chip
 ====  ===========  ==================  ==================
-VDD   467          0.14%               2.86%
-VSS   467          0.18%               2.82%
+VDD   467          0.12%               2.88%
+VSS   467          0.16%               2.84%
 ====  ===========  ==================  ==================
 
-The drops in the block are those of the sign-off run on run 15, at worst
-1.7 mV on VDD and 2.2 mV on VSS. The drops of the levels add, so if the chip
+The drops in the block are those of the sign-off run on run 18, at worst
+1.5 mV on VDD and 1.9 mV on VSS. The drops of the levels add, so if the chip
 allows 3% per rail from its supply to any cell of the block, its own grid
 must bring the supply to every feed point within the remainder. A sparser TopMetal2 grid, or straps at other offsets, moves
 the feed points and raises the block's share. The feed file must then be
@@ -137,9 +137,9 @@ Placement on the chip
 
 - The abstract obstructs Metal1 to Metal5 over the whole outline. On
   TopMetal1 it holds only the supply straps, which are pins, so the chip may
-  route TopMetal1 between them. The margin east of the core (x from
-  2,347.20 um) is not empty. One route on Metal2 and Metal3 reaches 0.15 um
-  into it at y = 1,222 um, under the obstruction.
+  route TopMetal1 between them. In run 18 no wire of the final DEF has a
+  point in the margin east of the core (x from 2,347.20 um). Run 15 had one
+  route there, 0.15 um deep, under the obstruction.
 - The block needs no halo of its own, but its signal routes reach the north
   and west pins and its TopMetal1 straps reach the north and south edges. We
   ask for a placement keep-out of 10 um around the outline, as around the
@@ -175,8 +175,8 @@ hresetn   AHB reset, active low                       released synchronously to 
   ``cm_ready`` are high from cycle ``r + 3``. STATUS.CLK_READY shows software
   whether the clk domain is out of reset.
 - The Liberty models carry the block's clock insertion as clock tree path
-  arcs. In the slow-corner model of run 15 it is 2.54 to 3.20 ns on ``clk``
-  and 0.36 to 0.37 ns on ``hclk`` for the rising edge.
+  arcs. In the slow-corner model of run 18 it is 2.56 to 3.10 ns on ``clk``
+  and 0.38 to 0.39 ns on ``hclk`` for the rising edge.
 
 Port budgets
 ------------
@@ -239,23 +239,24 @@ Scan and test mode
 Full scan stitches eight chains by location. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts.
 
-=====  =====  =====
-chain  clock  flops
-=====  =====  =====
-0      clk    999
-1      clk    999
-2      clk    1000
-3      clk    999
-4      clk    1000
-5      clk    999
-6      clk    1000
-7      hclk   103
-=====  =====  =====
+=====  =====  =============  ============
+chain  clock  base revision  change order
+=====  =====  =============  ============
+0      clk    995            995
+1      clk    996            996
+2      clk    996            1,015
+3      clk    996            997
+4      clk    996            996
+5      clk    996            996
+6      clk    996            996
+7      hclk   103            103
+=====  =====  =============  ============
 
 The counts are those that the scan shift check (``scripts/scan_shift.py``,
-as ``make scan-shift`` runs it) traced through the final netlist of run 15,
-and every chain shifted there. A load of the longest chain takes 1,000
-cycles, or 40 us at 25 MHz.
+as ``make scan-shift`` and ``make eco-scan-shift`` run it) traced through the
+final netlists of run 18, and every chain shifted there. The change order's
+20 new flops join chains 2 and 3. A load of the longest chain takes 1,015
+cycles, or 41 us at 25 MHz.
 
 - Shift mode has ``test_mode`` and ``scan_en`` high, both clocks at 25 MHz and
   both resets high. ``scan_en`` opens every clock gate, and ``test_mode``
@@ -299,5 +300,10 @@ revision.
 The change order is made on the base revision's routed database. It leaves
 the clock tree, the macros and every cell outside ``u_select`` in place, so
 the outline, the pins and the supply straps of these notes hold for both
-revisions. Its new flops join existing clock leaves and scan chains, so its
-chain lengths, netlists and timing models will be given with it.
+revisions. Its new flops join existing clock leaves and scan chains, so only
+the chain lengths above change. ``make eco-views`` writes its views into
+``build/csd_eco/views/``. In run 18 its Liberty models had the same arcs as
+the base revision's and lay within 0.47 ps of the block's own timing at each
+corner, its worst setup and hold were those of the base revision (+0.022 ns
+at slow, +0.039 ns at fast), and its IR drop was 0.13% on VDD and 0.16% on
+VSS.

@@ -195,3 +195,14 @@ the flow are beside this file.
      - 0
      - 1,161,252
      - ``signoff_run17.rst`` (sign-off figures)
+   * - 18
+     - release 1.0: ``make signoff`` of both revisions at commit ``d964e9e``
+       from an empty build folder, without a stop
+     - GDS after two ECO rounds (the third had nothing to repair)
+     - +0.022
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 1,161,252
+     - ``release_1.0.rst`` (sign-off figures)

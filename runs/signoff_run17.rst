@@ -61,9 +61,9 @@ tree check (``u_select`` registers 0.954 ns of setup slack) and the scan
 shift through 8 chains of 7,074 flops. The views' Liberty models are within
 0.47 ps of the block's own timing at each corner.
 
-The lock check reads ``../shared/lock``, which the clone has not, so it was
-run on its own in the working repository at the same commit (2 of 2 items
-passed).
+The lock check reads the locked limits outside the repository, which the
+clone has not, so it was run on its own in the working repository at the
+same commit (2 of 2 items passed).
 
 The change order
 ----------------

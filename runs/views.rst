@@ -260,3 +260,14 @@ Not checked
   flow does, because the kit has no fast cell Liberty at -55 C.
 - The views of the change-order revision (``make eco-views``) were not made
   in this run.
+
+Views of run 18
+---------------
+
+Run 18 (``release_1.0.rst``) built the views of both revisions with ``make
+views`` and ``make eco-views`` as part of ``make signoff``. Every view was
+read back and passed its checks. The Liberty models of both revisions had 322
+pins, 179 setup, 178 hold and 102 clock-to-output arcs, and lay within 0.47 ps
+(slow), 0.44 ps (typical) and 0.35 ps (fast) of the block's own timing on 136
+figures a corner. The comparisons with sign-off's files described above were
+not repeated on run 18.
