@@ -208,3 +208,84 @@ bench runs below are those of the change-order testbench, whose
        0x0FFF, 0x1000 and 0x1001, and candidates one unit of ``e`` either
        side of the floor; ``eco_bursts`` for the clearing at each burst and
        MAX_CODES 0 to 2; model test ``test_strict_compare_at_the_floor``.
+
+Spare-cell review
+-----------------
+
+The plan for release 1.1 puts spare cells into the base revision and builds
+the change order as a metal-only revision on them. It was reviewed against
+the requirements and the records of the 1.0 change order, by working the
+metal-only change through it, and the plan was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Spares fixed before global placement cannot stand beside the
+       statistic unit's final drivers of ``entry_value`` and
+       ``entry_write``, which placement repair creates. An untapped net then
+       carries the long wire to ``u_select``, as in run 15 (setup -0.289 ns,
+       2.749 ns of slew at a clock-gate pin), and a metal-only change can
+       neither add nor move a tap.
+     - high
+     - The copy's spares and a tap buffer on each tapped net are placed after
+       placement repair, the taps beside the final drivers with their inputs
+       already on the nets, so the base closes with that load
+       (``flow/place.tcl``).
+     - The spare check reports each tap's distance to its driver; the change
+       order's slack on the tapped paths in its run record.
+   * - M2
+     - ``u_stat.round3`` through ``post_value`` into ``floor_value`` met
+       setup in run 18 (+0.022 ns) only after three cells were sized up, and
+       in run 16 only after taps were moved. Neither is allowed in a
+       metal-only change, and the 0.5 ns reserve of ``u_select`` does not
+       cover paths that start in the statistic unit.
+     - high
+     - The copy's registers and multiplexers are spares beside the statistic
+       unit, so only register outputs cross to the region, and the set holds
+       the drives that 1.0 needed (``sg13g2_buf_8`` taps, ``mux2_2``,
+       ``nand2b_2``). The base is accepted only after a trial of the
+       metal-only stage on it meets setup with a stated margin.
+     - The trial's slack in the base's run record; the change order's
+       sign-off slack.
+   * - M3
+     - One ``except`` list serves every item of the ``[frozen]`` table, so
+       ``u_select/*`` there would also free ``u_select``'s cells from
+       ``base_layers``, and a repair that resized or added a cell would pass
+       although the revision would need new base masks. The goals of 150
+       and 200 would not catch it.
+     - high
+     - The table keeps ``base_layers`` with no ``except`` list, and goals of
+       0 on ``cells_added``, ``cells_removed``, ``cells_resized`` and
+       ``cells_moved``. That no connection outside ``u_select`` and its
+       spares changes is our own check (``make eco-frozen``).
+     - The change order's sign-off figures, and the own check seen to fail
+       on a planted connection change.
+   * - M4
+     - A synthesis of the whole patched ``u_select`` differs from the base by
+       over a thousand gates with no change of function (1,115 added, 828
+       removed in the 1.0 record), far more than the set. Synthesis maps no
+       diodes, though 1.0 needed 11 to 23.
+     - medium
+     - The set is sized from the patch's own cones, cut at the base's nets
+       as the 1.0 change order cuts them, 100 gates and 20 flops, with a
+       quarter more of each master. Diodes are sized from 1.0's antenna
+       repair with the same margin.
+     - The cones' count by master against the set, in the spare record.
+   * - M5
+     - A spare flop near the register unit on ``hclk`` could be stitched into
+       a chain of ``clk``, which would then cross clocks in shift mode across
+       two trees never balanced to each other. The crossings check does not
+       judge scan paths.
+     - medium
+     - Each spare flop takes the clock of the unit around it and joins the
+       nearest chain of that clock. The spare check compares each flop's
+       clock with its chain's.
+     - The spare check, seen to fail on a flop planted in the other clock's
+       chain, and the scan shift through every chain of both revisions.

@@ -379,8 +379,18 @@ proc buffer_tree {net} {
   return $nets
 }
 
+# A spare flop that holds a register of the patch goes by that register's name.
 proc db_register_name {inst} {
+  global spare_registers
+  if {[info exists spare_registers] && [dict exists $spare_registers [$inst getName]]} {
+    return [dict get $spare_registers [$inst getName]]
+  }
   return [register_name [plain_name [string range [$inst getName] [string length u_select/] end]]]
+}
+
+# Spare cells of the base (u_select/spare_*, <unit>.spare_*), used or not.
+proc is_spare {inst} {
+  return [string match *spare_* [$inst getName]]
 }
 
 # The database nets of the ports of u_select in the patched synthesis, each input with every
@@ -491,7 +501,7 @@ proc pair_unmapped_inputs {} {
   set candidates {}
   set registers {}
   foreach inst [$block getInsts] {
-    if {![string match u_select/* [$inst getName]]} {
+    if {![string match u_select/* [$inst getName]] || [is_spare $inst]} {
       continue
     }
     set master [[$inst getMaster] getName]

@@ -64,10 +64,11 @@ proc remember {net} {
 foreach net [dict values $port_net_of] {
   remember $net
 }
+# Spare cells hold tied inputs and open outputs, so they carry no function of the design.
 set db_registers {}
 set gates {}
 foreach inst [$block getInsts] {
-  if {![string match u_select/* [$inst getName]]} {
+  if {![string match u_select/* [$inst getName]] || [is_spare $inst]} {
     continue
   }
   set master [[$inst getMaster] getName]

@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# Liberty's fanout limit of 8 binds the tree as well. Leaves take at most 6 sinks everywhere,
-# so that the change order's flops can join any leaf of u_select within the limit.
+# Liberty's fanout limit of 8 binds the tree as well. Leaves take at most 6 sinks, which
+# leaves room for the spare flops that join leaves beside them.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -113,34 +113,20 @@ proc split_sinks {net sinks size} {
   puts "cts: [$net getName], $count sinks behind $groups new buffers"
 }
 
-# The tree builder can give a root more than 8 branches (hclk had 16 in one run), and it
-# hangs some registers straight on branch nets of 7 or 8 loads. Every net keeps within the
-# fanout limit of 8, and where a net clocks u_select its registers move behind leaves of at
-# most 6, so that the change order's flops can join any u_select leaf.
+# The tree builder can give a root more than 8 branches (hclk had 16 in one run). Every
+# net keeps within the fanout limit of 8.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set sinks {}
-  set registers {}
-  set select 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lappend sinks $iterm
-    set inst [$iterm getInst]
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      lappend registers $iterm
-      if {[string match u_select/* [$inst getName]]} {
-        set select 1
-      }
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
     }
   }
   if {[llength $sinks] > 8} {
     split_sinks $net $sinks 8
-  } elseif {$select && [llength $sinks] > 6} {
-    split_sinks $net $registers 6
   }
 }
 

@@ -54,7 +54,8 @@ proc spare_is_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# Tie nets hold at most 8 pins, the fanout limit.
+# Tie nets hold at most 8 pins, the fanout limit. A net may not share its cell's name in a
+# Verilog netlist.
 proc spare_tie {prefix value} {
   global spare_block spare_ties
   set key $prefix/$value
@@ -68,7 +69,7 @@ proc spare_tie {prefix value} {
   set count [expr {[dict exists $spare_ties count/$key] ? [dict get $spare_ties count/$key] : 0}]
   set name ${prefix}_[string range $master 7 end]_$count
   set inst [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $spare_block $name]
+  set net [odb::dbNet_create $spare_block ${name}_net]
   [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
   dict set spare_ties $key $net
   dict set spare_ties count/$key [incr count]

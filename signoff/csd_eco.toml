@@ -9,20 +9,31 @@ odb = "build/csd_eco/9_final.odb"
 gds = "build/csd_eco/9_final.gds"
 
 # CHANGE ORDER
-# Everything outside the selection controller stays as the base revision built it.
+# A metal-only revision on the base's spare cells: every cell of the base keeps its master,
+# place and orientation, fill included, and only wires and vias on Metal1 to Metal5 differ.
+# The table takes no except list, since one would free the same cells from base_layers. That
+# the connections outside u_select and its spares stay as they are is our own check
+# (make eco-frozen), because logic and netlist would need u_select in an except list.
 [frozen]
 start = "build/csd/9_final.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_select/*"]
-reason = "u_select/* is the selection controller, which the change order changes: its threshold registers take the dominance floor, its new floor registers join its clock leaves and scan chains, and the registers after them in those chains shift from a new register's output"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 200
+max = 0
 
 # MODES
 [[mode]]
