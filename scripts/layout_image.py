@@ -17,6 +17,7 @@ COLORS = {
     "u_regs": 0xe377c2,
     "SRAM wrappers": 0x17becf,
     "other": 0xb4b4b4,
+    "spare cells": 0x000000,
 }
 WIDTH = 900
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -215,9 +216,11 @@ def main():
     unit_of = {}
     for name in cells:
         head = re.split(r"[./]", name)[0]
-        if head == name:
+        if "spare_" in name:
+            unit_of[name] = "spare cells"
+        elif head == name:
             continue
-        if head in UNITS:
+        elif head in UNITS:
             unit_of[name] = head
         elif head in wrappers:
             unit_of[name] = "SRAM wrappers"

@@ -37,6 +37,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# The flow inserts spare cells that the RTL lacks. Their flops have a tied data input and feed
+# only their scan successor, so no output or register depends on them in functional mode, and
+# rtl and equiv compare the rest without an entry (a trial on a placed database passed both).
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

@@ -61,6 +61,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# The base's spare cells that the change leaves unused are not in the RTL. Their flops have a
+# tied data input and feed only their scan successor, so no output or register depends on
+# them in functional mode, and rtl and equiv compare the rest without an entry. The spares
+# that the change uses carry the patched RTL's registers under the spares' names.
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
