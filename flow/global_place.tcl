@@ -33,6 +33,31 @@ set lattice_rows [expr {[$core dy] / $pitch_y + 2}]
 set start_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x) / 2}]
 set start_y [expr {[$core yMin] + ([$core dy] - ($lattice_rows - 1) * $pitch_y) / 2}]
 set region_keepout [list [expr {$region_x0 - 5 * $dbu}] [expr {$region_y0 - 5 * $dbu}] [expr {$region_x1 + 5 * $dbu}] [expr {$region_y1 + 5 * $dbu}]]
+
+# A cluster inside the u_select region stays inside it and joins its group. Others keep out
+# of it.
+proc general_cluster {prefix x y} {
+  global region_x0 region_y0 region_x1 region_y1 region_box region_keepout keepouts select_group spare_general_mix
+  set in_region [expr {$x > $region_x0 && $x < $region_x1 && $y > $region_y0 && $y < $region_y1}]
+  if {$in_region} {
+    set prefix u_select/$prefix
+    set insts [spare_create $prefix $spare_general_mix]
+    set point [spare_fit $insts $x $y 20 $keepouts $region_box]
+  } else {
+    set insts [spare_create $prefix $spare_general_mix]
+    set point [spare_fit $insts $x $y 20 [concat $keepouts [list $region_keepout]] ""]
+  }
+  if {$point eq ""} {
+    spare_destroy $prefix $insts
+    return ""
+  }
+  if {$in_region} {
+    foreach inst $insts {
+      $select_group addInst $inst
+    }
+  }
+  return [list $prefix {*}$point $insts]
+}
 set general_clusters {}
 set dropped 0
 for {set row 0} {$row < $lattice_rows} {incr row} {
@@ -42,30 +67,76 @@ for {set row 0} {$row < $lattice_rows} {incr row} {
     if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
       continue
     }
-    set prefix [format spare_%02d [llength $general_clusters]]
-    set in_region [expr {$x > $region_x0 && $x < $region_x1 && $y > $region_y0 && $y < $region_y1}]
-    if {$in_region} {
-      set prefix u_select/$prefix
-      set insts [spare_create $prefix $spare_general_mix]
-      set point [spare_fit $insts $x $y 20 $keepouts $region_box]
-    } else {
-      set insts [spare_create $prefix $spare_general_mix]
-      set point [spare_fit $insts $x $y 20 [concat $keepouts [list $region_keepout]] ""]
-    }
-    if {$point eq ""} {
-      spare_destroy $prefix $insts
+    set cluster [general_cluster [format spare_%02d [llength $general_clusters]] $x $y]
+    if {$cluster eq ""} {
       incr dropped
       continue
     }
-    if {$in_region} {
-      foreach inst $insts {
-        $select_group addInst $inst
-      }
-    }
-    lappend general_clusters [list $prefix {*}$point $insts]
+    lappend general_clusters $cluster
   }
 }
-puts "spares: [llength $general_clusters] general clusters, $dropped lattice points without room"
+
+# Rows near macros and channel mouths can lie beyond 150 um of every lattice cluster once
+# the clusters have moved clear of them. Row points are taken on a 20 um grid, and the first
+# one left uncovered gets a cluster at the middle of the uncovered points around it, until
+# none is left.
+set step [expr {20 * $dbu}]
+set limit [expr {double($radius) * $radius}]
+set samples {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    lappend samples [list $x $y]
+  }
+}
+proc uncovered {samples clusters limit} {
+  set left {}
+  foreach sample $samples {
+    lassign $sample x y
+    set covered 0
+    foreach cluster $clusters {
+      set dx [expr {$x - [lindex $cluster 1]}]
+      set dy [expr {$y - [lindex $cluster 2]}]
+      if {double($dx) * $dx + double($dy) * $dy <= $limit} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend left $sample
+    }
+  }
+  return $left
+}
+set added 0
+set unreached 0
+set left [uncovered $samples $general_clusters $limit]
+while {[llength $left] > 0} {
+  lassign [lindex $left 0] first_x first_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach sample $left {
+    lassign $sample x y
+    if {double($x - $first_x) * ($x - $first_x) + double($y - $first_y) * ($y - $first_y) <= $limit} {
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  set cluster [general_cluster [format spare_%02d [llength $general_clusters]] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  if {$cluster ne ""} {
+    lappend general_clusters $cluster
+    incr added
+    set left [uncovered $left $general_clusters $limit]
+  }
+  if {[llength $left] > 0 && [lindex $left 0] eq [list $first_x $first_y]} {
+    incr unreached
+    set left [lrange $left 1 end]
+  }
+}
+puts "spares: [llength $general_clusters] general clusters, $added of them for row points beyond the lattice's reach, $unreached row points left beyond 150 um, $dropped lattice points without room"
 
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
