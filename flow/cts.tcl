@@ -137,6 +137,13 @@ detailed_placement
 # read again now.
 set ::clock_tree_built 1
 read_flow_constraints
+
+# The built tree is measured with clock wire values fitted to run 18's extraction, in which
+# the clock nets run mostly on Metal3 and Metal2 at double spacing. With the signal values
+# the placement estimate read the free registers 0.34 ns late, and the gated branches up to
+# 0.27 ns later against them than the routed tree has them, so the balance below left the
+# 628 registers of u_corr's data gate 0.2 ns early.
+set_wire_rc -clock -resistance 6.0E-04 -capacitance 1.6E-04
 estimate_parasitics -placement
 
 # GATED BRANCHES

@@ -18,6 +18,11 @@ estimate_parasitics -global_routing
 puts [format "grt: after routing, setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
+proc report_step {label} {
+  puts [format "grt: %s, setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns (fast)" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
 # TIMING REPAIR
 # Each repair moves cells, so the touched nets are routed again incrementally.
 repair_design -slew_margin 20 -cap_margin 10
@@ -25,11 +30,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# Setup keeps the tree stage's margin, so that the estimate's scatter on single paths does
+# not reach the extraction (run 18 repaired to -0.010 ns here and extracted -0.308 ns).
+# Removing the rebuffer chains undoes part of the repair (22 buffers took a trial from -0.033
+# to -0.161 ns), so a pass of sizing follows it, as at the tree.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+report_step "before repair"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 remove_rebuffer_chains
 estimate_parasitics -global_routing
+report_step "after chain removal"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+report_step "after hold repair"
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement

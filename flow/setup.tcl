@@ -46,11 +46,16 @@ proc read_flow_constraints {} {
 # maximum RC on the same netlist. Global routing read 0.17 ns (median) too pessimistic with
 # the platform's capacitance, and placement 0.11 ns too optimistic on the 200 worst endpoints.
 # Vias keep the platform's values.
+#
+# Metal5 takes its capacitance from run 18's extraction (1.64e-4 pF/um nominal over 24,710
+# nets), since the platform's value is half that of the other layers. With 0.9 times the
+# platform's value, global routing read the long Metal5 nets of the 50 worst extracted
+# endpoints 0.25 ns too fast, and none of them was repaired.
 proc set_estimate_rc {} {
   set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.52209E-04
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.64549E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.49809E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 7.71688E-05
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.6E-04
   set_wire_rc -signal -resistance 2.48711E-03 -capacitance 1.81726E-04
   set_wire_rc -clock -resistance 2.98324E-03 -capacitance 1.52053E-04
 }
