@@ -197,7 +197,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck prove ci power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest
+.PHONY: model-test cases bench early xcheck prove ci power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -244,7 +244,22 @@ scan-shift-selftest:
 	$(PYTHON) scripts/scan_shift.py $(NETLIST) --break-enable 5 > build/scan_shift/break_enable.log 2>&1; test $$? -ne 0
 	grep '^chain 5 .*FAIL, first mismatch' build/scan_shift/break_enable.log
 
-own-checks: xcheck check-floorplan check-clocks scan-shift
+# Both spare sets as flow/spares.tcl makes them: mixes, ties, clocks and scan chains of the
+# flops, taps beside their drivers, and the general clusters' reach.
+check-spares: $(FLOW_BUILD)/9_final.odb
+	CHECK_DB=$(FLOW_BUILD)/9_final.odb $(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/logs/check_spares.log 2>&1; \
+	  status=$$?; grep '^spares:' $(FLOW_BUILD)/logs/check_spares.log; exit $$status
+
+# The check must fail on a copy of the final database with a clk spare flop stitched into the
+# hclk chain.
+check-spares-selftest: $(FLOW_BUILD)/9_final.odb
+	@mkdir -p $(FLOW_BUILD)/spare_fault
+	CHECK_DB=$(FLOW_BUILD)/9_final.odb FAULT_DB=$(FLOW_BUILD)/spare_fault/9_final.odb $(OPENROAD) scripts/spare_fault.tcl > $(FLOW_BUILD)/logs/spare_fault.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/spare_fault.log; exit 1; }
+	grep '^fault:' $(FLOW_BUILD)/logs/spare_fault.log
+	CHECK_DB=$(FLOW_BUILD)/spare_fault/9_final.odb $(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/logs/check_spares_fault.log 2>&1; test $$? -ne 0
+	grep '^spares: chain of .* FAIL .* on clk, in chain 7 (scan_in\[7\]) of hclk' $(FLOW_BUILD)/logs/check_spares_fault.log
+
+own-checks: xcheck check-floorplan check-clocks scan-shift check-spares check-spares-selftest
 
 # The full sign-off of both revisions: every stage to GDS, the command in both modes, then
 # our own checks and the views. The change order is built on the base's final database and

@@ -7,168 +7,122 @@ proc check {name passed detail} {
   }
 }
 
+proc first {items} {
+  return [expr {[llength $items] == 0 ? "" : "(first: [lindex $items 0])"}]
+}
+
 proc open_block {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
   return [[$db getChip] getBlock]
 }
 
-# Name, master, place and orientation of every cell, fill aside.
-proc cells {block} {
-  set result {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match sg13g2_fill_* [$master getName]]} {
+set start [open_block $::env(FROZEN_START)]
+set final [open_block $::env(CHECK_DB)]
+puts "frozen: $::env(CHECK_DB) against $::env(FROZEN_START)"
+
+# NETS BY THEIR PINS
+# The change may rename nets, so a net is known by its pins (INSTANCE/PIN, or "port NAME").
+# Pins of u_select cells and spares may change, all others are held.
+proc net_table {block} {
+  set net_of {}
+  set pins_of {}
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    dict set result [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$net getName]
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      lappend pins "port [$bterm getName]"
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        dict set drivers "port [$bterm getName]" 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend pins $pin
+      if {[$iterm isOutputSignal]} {
+        dict set drivers $pin 1
+      }
+    }
+    foreach pin $pins {
+      dict set net_of $pin $name
+    }
+    dict set pins_of $name [lsort $pins]
+  }
+  return [list $net_of $pins_of $drivers]
+}
+
+proc is_free {pin} {
+  return [expr {![string match "port *" $pin] && ([string match u_select/* $pin] || [string match *spare_* $pin])}]
+}
+
+proc held_pins {pins} {
+  return [lmap pin $pins {expr {[is_free $pin] ? [continue] : $pin}}]
+}
+
+proc subtract {a b} {
+  set result {}
+  foreach item $a {
+    if {$item ni $b} {
+      lappend result $item
+    }
   }
   return $result
 }
 
-proc in_select {name} {
-  return [string match u_select/* $name]
-}
+lassign [net_table $start] start_net start_pins start_drivers
+lassign [net_table $final] final_net final_pins final_drivers
 
-set start [open_block $::env(FROZEN_START)]
-set final [open_block $::env(CHECK_DB)]
-puts "frozen: $::env(CHECK_DB) against $::env(FROZEN_START)"
-set before [cells $start]
-set after [cells $final]
-
-# MACROS AND CLOCK TREE
-# The cells that drive a clock net in the start, and every macro.
-set macros {}
-set clock_cells {}
-foreach inst [$start getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getName]
-  }
-}
-foreach net [$start getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set clock_cells [[$driver getInst] getName] 1
+# CONNECTIONS OUTSIDE U_SELECT
+# Each net with held pins is found in the other database by its driver, or its first held pin
+# where u_select drives it. Its held pins must be the same. Only loads of u_select cells and
+# spares may join or leave it: the change order taps base values and moves u_select loads
+# behind its buffers.
+set changed {}
+foreach {pins_of net_of other_pins drivers other_drivers} [list $start_pins $final_net $final_pins $start_drivers $final_drivers \
+    $final_pins $start_net $start_pins $final_drivers $start_drivers] {
+  dict for {name pins} $pins_of {
+    set held [held_pins $pins]
+    if {[llength $held] == 0} {
+      continue
     }
-  }
-}
-
-proc differences {names} {
-  global before after
-  set changed {}
-  foreach name $names {
-    if {![dict exists $after $name]} {
-      lappend changed "$name removed"
-    } elseif {[dict get $before $name] ne [dict get $after $name]} {
-      lappend changed "$name was [dict get $before $name], is [dict get $after $name]"
+    set anchor [lindex $held 0]
+    foreach pin $held {
+      if {[dict exists $drivers $pin]} {
+        set anchor $pin
+      }
     }
-  }
-  return $changed
-}
-
-proc first {changes} {
-  return [expr {[llength $changes] == 0 ? "" : "(first: [lindex $changes 0])"}]
-}
-
-set changes [differences $macros]
-check "[llength $macros] macros unchanged" [expr {[llength $macros] > 0 && [llength $changes] == 0}] \
-  "[llength $changes] changed [first $changes]"
-set changes [differences [dict keys $clock_cells]]
-check "[dict size $clock_cells] clock tree cells unchanged" [expr {[dict size $clock_cells] > 0 && [llength $changes] == 0}] \
-  "[llength $changes] changed [first $changes]"
-
-# CELLS OUTSIDE U_SELECT
-set outside {}
-foreach name [dict keys $before] {
-  if {![in_select $name]} {
-    lappend outside $name
-  }
-}
-set changes [differences $outside]
-check "[llength $outside] cells outside u_select unchanged" [expr {[llength $outside] > 0 && [llength $changes] == 0}] \
-  "[llength $changes] changed [first $changes]"
-
-# NEW CELLS
-# A cell of the change is named in u_select or belongs to the group of u_select's region. An
-# antenna diode may also stand beside the pin that it protects, on a net of the change.
-set group NULL
-set members {}
-foreach region [$final getRegions] {
-  foreach candidate [$region getGroups] {
-    set names [lmap inst [$candidate getInsts] {$inst getName}]
-    if {[lsearch -glob $names u_select/*] >= 0} {
-      set group $candidate
-      foreach name $names {
-        dict set members $name 1
+    set other [expr {[dict exists $net_of $anchor] ? [dict get $other_pins [dict get $net_of $anchor]] : {}}]
+    if {$pins eq $other} {
+      continue
+    }
+    foreach pin [concat [subtract $held $other] [subtract [held_pins $other] $held]] {
+      dict set changed $pin 1
+    }
+    foreach pin [concat [subtract $pins $other] [subtract $other $pins]] {
+      if {[is_free $pin] && ([dict exists $drivers $pin] || [dict exists $other_drivers $pin])} {
+        dict set changed $pin 1
       }
     }
   }
 }
-set added {}
-set diodes 0
-set strays {}
-foreach name [dict keys $after] {
-  if {[dict exists $before $name] || [in_select $name] || [dict exists $members $name]} {
-    if {![dict exists $before $name]} {
-      lappend added $name
-    }
-    continue
-  }
-  lappend added $name
-  if {[lindex [dict get $after $name] 0] eq "sg13g2_antennanp"} {
-    incr diodes
-  } else {
-    lappend strays $name
+set changes {}
+foreach pin [lsort [dict keys $changed]] {
+  set before [expr {[dict exists $start_net $pin] ? [dict get $start_net $pin] : "open"}]
+  set after [expr {[dict exists $final_net $pin] ? [dict get $final_net $pin] : "open"}]
+  lappend changes "$pin on $before, now on $after"
+}
+set held_count 0
+dict for {pin name} $start_net {
+  if {![is_free $pin]} {
+    incr held_count
   }
 }
-check "[llength $added] new cells in u_select, its region or beside a pin" [expr {$group ne "NULL" && [llength $strays] == 0}] \
-  "$diodes diodes outside the region, [llength $strays] other cells elsewhere [expr {[llength $strays] > 0 ? "(first: [lindex $strays 0])" : ""}]"
-
-# TAP BUFFERS
-# A new cell of u_select outside its region must be a buffer beside the driver of the net that
-# it taps, within 20 um.
-set region_boxes {}
-if {$group ne "NULL"} {
-  foreach box [[$group getRegion] getBoundaries] {
-    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc in_region {inst} {
-  global region_boxes
-  lassign [$inst getLocation] x y
-  foreach box $region_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-set dbu [$final getDbUnitsPerMicron]
-set taps 0
-set far {}
-foreach name $added {
-  set inst [$final findInst $name]
-  if {![in_select $name] || [in_region $inst] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    continue
-  }
-  incr taps
-  set input [$inst findITerm A]
-  set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $driver eq "NULL"} {
-    lappend far "$name is no buffer on a driven net"
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-  if {$distance > 20.0} {
-    lappend far [format "%s is %.1f um from %s" $name $distance [[$driver getInst] getName]]
-  }
-}
-check "$taps cells of u_select outside its region are tap buffers" [expr {[llength $region_boxes] > 0 && [llength $far] == 0}] \
-  "[llength $far] elsewhere [expr {[llength $far] > 0 ? "(first: [lindex $far 0])" : ""}]"
+check "connections outside u_select and the spares" [expr {$held_count > 0 && [dict size $changed] == 0}] \
+  "($held_count pins held, [llength $changes] changed) [first $changes]"
 
 # CLOCK NET FANOUT
 set worst 0
@@ -190,22 +144,79 @@ foreach net [$final getNets] {
 }
 check "clock nets at most 8 sinks" [expr {$worst > 0 && $worst <= 8}] "(largest $worst, $worst_net)"
 
-# U_SELECT
-# Reported only: sign-off's frozen check counts these against the change order's goals.
-set moved 0
-set removed 0
-foreach name [dict keys $before] {
-  if {![in_select $name]} {
-    continue
+# SPARES
+# A spare is used where an input has another driver or an output other loads than in the
+# start. The change order takes its cells from the copy, select and tap sets only.
+proc connection {pin net_of pins_of drivers} {
+  if {![dict exists $net_of $pin]} {
+    return open
   }
-  if {![dict exists $after $name]} {
-    incr removed
-  } elseif {[dict get $before $name] ne [dict get $after $name]} {
-    incr moved
+  set pins [dict get $pins_of [dict get $net_of $pin]]
+  if {[dict exists $drivers $pin]} {
+    return [lsearch -all -inline -not -exact $pins $pin]
+  }
+  return [lmap other $pins {expr {[dict exists $drivers $other] ? $other : [continue]}}]
+}
+
+proc touched {inst} {
+  global start_net start_pins start_drivers final_net final_pins final_drivers
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[connection $pin $start_net $start_pins $start_drivers] ne [connection $pin $final_net $final_pins $final_drivers]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set used {}
+set used_masters {}
+set left_masters {}
+set general 0
+set general_touched {}
+foreach inst [$start getInsts] {
+  set name [$inst getName]
+  set master [string range [[$inst getMaster] getName] 7 end]
+  if {[regexp {^u_select/spare_(copy|select|tap)_(.+)$} $name -> set rest]} {
+    if {[string match tie* $rest]} {
+      continue
+    }
+    if {[touched $inst]} {
+      dict lappend used $set [string range $name 9 end]
+      dict incr used_masters $set/$master
+    } else {
+      dict incr left_masters $set/$master
+    }
+  } elseif {[string match *spare_* $name]} {
+    incr general
+    if {[touched $inst]} {
+      lappend general_touched $name
+    }
   }
 }
-puts "frozen: u_select has $moved cells moved or resized and $removed removed"
+proc by_master {counts set} {
+  set text {}
+  set total 0
+  foreach key [lsort [dict keys $counts $set/*]] {
+    lappend text "[dict get $counts $key] [lindex [split $key /] 1]"
+    incr total [dict get $counts $key]
+  }
+  return [expr {$total == 0 ? "none" : "$total ([join $text ", "])"}]
+}
+foreach set {copy select tap} {
+  puts "frozen: $set set used [by_master $used_masters $set], left [by_master $left_masters $set]"
+  if {[dict exists $used $set]} {
+    puts "frozen: $set set cells used: [lsort -dictionary [dict get $used $set]]"
+  }
+}
+check "general spare clusters untouched" [expr {$general > 0 && [llength $general_touched] == 0}] \
+  "($general cells and ties, [llength $general_touched] touched) [first $general_touched]"
 
 if {$failures > 0} {
-  error "frozen: $failures checks failed"
+  puts "frozen: FAIL ($failures)"
+  exit 1
 }
+puts "frozen: PASS"

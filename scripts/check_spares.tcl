@@ -37,6 +37,10 @@ proc mix_text {counts} {
   return [join [lmap {master count} $counts {format "%d %s" $count [short $master]}] ", "]
 }
 
+proc members {table prefix} {
+  return [expr {[dict exists $table $prefix] ? [dict get $table $prefix] : {}}]
+}
+
 proc same_mix {counts mix} {
   return [expr {[lsort -stride 2 -index 0 $counts] eq [lsort -stride 2 -index 0 $mix]}]
 }
@@ -82,13 +86,13 @@ dict for {prefix set} $kind {
 }
 foreach {set mix} [list copy $spare_copy_mix select $spare_select_mix tap [list $spare_tap_master $tap_count]] {
   set prefix u_select/spare_$set
-  set insts [expr {[dict exists $cells $prefix] ? [dict get $cells $prefix] : {}}]
+  set insts [members $cells $prefix]
   set counts [mix_of $insts $mix]
   check "change-order $set set as in flow/spares.tcl" [same_mix $counts $mix] "([llength $insts] cells: [mix_text $counts])"
 }
 set odd {}
 foreach prefix $general {
-  set counts [mix_of [dict get $cells $prefix] $spare_general_mix]
+  set counts [mix_of [members $cells $prefix] $spare_general_mix]
   if {![same_mix $counts $spare_general_mix]} {
     lappend odd "$prefix has [mix_text $counts]"
   }
@@ -145,7 +149,7 @@ set tie_count 0
 dict for {prefix insts} $ties {
   foreach inst $insts {
     incr tie_count
-    set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+    set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
     set loads [expr {$net eq "NULL" ? 0 : [spare_loads $net]}]
     if {$loads > $largest} {
       set largest $loads
@@ -239,7 +243,7 @@ for {set entry 0} {$entry < 16} {incr entry} {
   dict set expected entry_write\[$entry\] 0
 }
 set bad {}
-set taps [expr {[dict exists $cells u_select/spare_tap] ? [dict get $cells u_select/spare_tap] : {}}]
+set taps [members $cells u_select/spare_tap]
 foreach tap $taps {
   set input [$tap findITerm A]
   set net [$input getNet]
@@ -305,7 +309,7 @@ proc clock_source {net} {
 }
 
 # SCAN CHAINS
-# scan_in[0..6] on clk, scan_in[7] on hclk.
+# scan_in[0..6] on clk, scan_in[7] on hclk. A chain's clock is that of most of its flops.
 set chain_of {}
 set chain_clocks {}
 set chained 0
@@ -334,8 +338,8 @@ set chain_text [join [lmap {index clocks} $chain_clocks {format "%d: %s" $index 
 puts "spares: scan chains by clock, $chain_text"
 
 # SPARE FLOPS
-# Clusters after the register unit are clocked by hclk, all others by clk, and the clock must
-# reach its port through buffers only.
+# Clusters named after the register unit are clocked by hclk, all others by clk, and the
+# clock must reach its port through buffers only.
 set flops {}
 dict for {prefix insts} $cells {
   set domain [expr {[string match u_regs.* $prefix] ? "hclk" : "clk"}]
@@ -362,7 +366,7 @@ foreach item $flops {
   if {$root eq $domain && [llength $gates] == 0} {
     dict incr clocked $root
   } else {
-    lappend unclocked "$name on $root[expr {[llength $gates] ? " through [lindex $gates 0]" : ""}], not $domain"
+    lappend unclocked "$name on $root[expr {[llength $gates] ? " through [lindex $gates 0]" : ""}], expected $domain without a gate"
   }
   set enable [lindex [clock_source [[$inst findITerm SCE] getNet]] 0]
   if {$enable eq "scan_en"} {
@@ -376,18 +380,18 @@ foreach item $flops {
     continue
   }
   set index [dict get $chain_of $inst]
-  set foreign [dict remove [dict get $chain_clocks $index] $root]
-  set chain_clock [expr {$index == 7 ? "hclk" : "clk"}]
-  if {[dict size $foreign] > 0 || $root ne $chain_clock} {
-    set others [join [lmap {clock number} $foreign {format "%d flops on %s" $number $clock}] ", "]
-    lappend misplaced [list $name "$name on $root, in chain $index (scan_in\[$index\]) of $chain_clock ($others)"]
+  set clocks [dict get $chain_clocks $index]
+  lassign [lsort -stride 2 -index 1 -integer -decreasing $clocks] chain_clock number
+  if {$root ne $chain_clock || $chain_clock ne [expr {$index == 7 ? "hclk" : "clk"}]} {
+    set total [tcl::mathop::+ {*}[dict values $clocks]]
+    lappend misplaced [list $name "$name on $root, in chain $index (scan_in\[$index\]) of $chain_clock ($number of $total flops on $chain_clock)"]
   }
 }
 set count [llength $flops]
 check "spare flop resets on tiehi, data on tielo" [expr {$count > 0 && [llength $held] == 0}] \
   "($count flops, [llength $held] not) [first $held]"
 check "spare flop clocks ungated, hclk for u_regs, clk else" [expr {$count > 0 && [llength $unclocked] == 0}] \
-  "([join [lmap {clock number} $clocked {format "%d on %s" $number $clock}] ", "], [llength $unclocked] wrong) [first $unclocked]"
+  "([join [concat [lmap {clock number} $clocked {format "%d on %s" $number $clock}] [list "[llength $unclocked] wrong"]] ", "]) [first $unclocked]"
 check "spare flop scan enables on scan_en" [expr {$count > 0 && [llength $disabled] == 0}] \
   "($enabled flops, [llength $disabled] not) [first $disabled]"
 check "spare flops in scan chains of their own clock" [expr {$count > 0 && [llength $misplaced] == 0}] \
@@ -443,13 +447,13 @@ set centres {}
 foreach prefix $general {
   set sum_x 0.0
   set sum_y 0.0
-  set members [concat [dict get $cells $prefix] [dict get $ties $prefix]]
-  foreach inst $members {
+  set insts [concat [members $cells $prefix] [members $ties $prefix]]
+  foreach inst $insts {
     set box [$inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  lappend centres [list $prefix [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  lappend centres [list $prefix [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 set farthest 0.0
 set farthest_cell ""
@@ -466,6 +470,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set nearest 1e18
+  set nearest_prefix none
   foreach centre $centres {
     lassign $centre prefix centre_x centre_y
     set square [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]
@@ -491,16 +496,14 @@ proc tie_text {prefixes} {
   global ties
   set insts {}
   foreach prefix $prefixes {
-    if {[dict exists $ties $prefix]} {
-      lappend insts {*}[dict get $ties $prefix]
-    }
+    lappend insts {*}[members $ties $prefix]
   }
   return "[llength $insts] ties ([mix_text [mix_of $insts {sg13g2_tielo 0 sg13g2_tiehi 0}]])"
 }
 foreach {set mix} [list copy $spare_copy_mix select $spare_select_mix] {
   set prefix u_select/spare_$set
-  if {[dict exists $cells $prefix]} {
-    set insts [dict get $cells $prefix]
+  set insts [members $cells $prefix]
+  if {[llength $insts] > 0} {
     puts "spares: $set set, [llength $insts] cells: [mix_text [mix_of $insts $mix]], [tie_text $prefix]"
   }
 }
@@ -509,7 +512,7 @@ set units {}
 set insts {}
 foreach prefix $general {
   dict incr units [lindex [split $prefix "./"] 0]
-  lappend insts {*}[dict get $cells $prefix]
+  lappend insts {*}[members $cells $prefix]
 }
 puts "spares: general set, [llength $general] clusters ([join [lmap {unit number} $units {format "%s %d" $unit $number}] ", "]),\
   [llength $insts] cells: [mix_text [mix_of $insts $spare_general_mix]], [tie_text $general]"
