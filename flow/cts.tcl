@@ -261,6 +261,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_buffering
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 repair_design -slew_margin 20 -cap_margin 10
+source flow/spares.tcl
+spare_restore cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
 open_stage build/csd/$stage_in.odb
+source flow/spares.tcl
 
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "targeted"}]
 
@@ -268,6 +269,7 @@ puts [format "eco: after repair setup WNS %.3f ns (slow), hold WNS %.3f ns (fast
 set_thread_count 8
 
 # Cells that kept their size are held while the new and resized ones are legalized.
+spare_restore eco
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

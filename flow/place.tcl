@@ -11,6 +11,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 # Only the worst paths are repaired here; the rest waits for the tree and the router's parasitics.
 repair_timing -setup -repair_tns 0 -verbose
+source flow/spares.tcl
+spare_restore place
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -22,7 +24,6 @@ detailed_placement
 # therefore stand beside the final drivers of those nets, which exist only after repair: a
 # tap buffer on each net beside its driver, input connected and output open, so that the
 # base closes with that load, and the copy's cells in one cluster at the middle of the taps.
-source flow/spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set signals {}

@@ -400,3 +400,26 @@ proc spare_legalize {free} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# The resizer may size a spare up where its scan output drives a long hop of the chain, and
+# a fixed spare then overlaps its neighbour (run 20 stopped in placement on one). Every
+# spare takes back the master that its name gives, and repair buffers the net instead.
+proc spare_restore {label} {
+  global spare_block spare_tap_master
+  set restored 0
+  foreach inst [$spare_block getInsts] {
+    set name [$inst getName]
+    if {[regexp {spare_tap_[0-9]+$} $name]} {
+      set master $spare_tap_master
+    } elseif {[regexp {spare_(?:[0-9]+|copy|select)_([a-z0-9_]+)$} $name all kind]} {
+      set master sg13g2_[regsub {_[0-9]+$} $kind {}]
+    } else {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts "$label: $restored spare cells restored to their masters"
+}
