@@ -54,26 +54,23 @@ $(ECO_BUILD)/patch_ports.tcl: $(ECO_START) $(ECO_BUILD)/1_synth.v eco/patch.tcl 
 	$(ECO_RUN) eco/patch.tcl > $(ECO_BUILD)/logs/patch.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/patch.log; exit 1; }
 	grep '^patch:' $(ECO_BUILD)/logs/patch.log
 
-# ECO AND FINAL STAGE
+# METAL-ONLY ECO AND FINAL STAGE
+# The patch takes the change order's spare cells of the base and changes only wires and vias.
 # The synthesis above runs make again with the change order's build folder as the flow's,
 # where these rules would meet the base revision's rules of the same names.
 ifneq ($(FLOW_BUILD),$(ECO_BUILD))
-$(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/patch_ports.tcl eco/eco.tcl eco/netlist.tcl flow/setup.tcl $(CONSTRAINTS)
-	$(ECO_RUN) eco/eco.tcl > $(ECO_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco.log; exit 1; }
-	grep '^eco:' $(ECO_BUILD)/logs/8_eco.log | grep -v 'scan after'
+$(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/patch_ports.tcl eco/metal.tcl eco/netlist.tcl flow/setup.tcl $(CONSTRAINTS)
+	$(ECO_RUN) eco/metal.tcl > $(ECO_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco.log; exit 1; }
+	grep '^metal:' $(ECO_BUILD)/logs/8_eco.log
 
-# The routed patch on its extraction at sign-off's corners, then its cells sized where a path
-# is still below the target.
+# The routed patch on its extraction at sign-off's corners.
 $(ECO_BUILD)/8_eco_slow.spef $(ECO_BUILD)/8_eco_fast.spef &: $(ECO_BUILD)/8_eco.odb flow/setup.tcl flow/extract.tcl
 	EXTRACT_DIR=$(ECO_BUILD) EXTRACT_DB=8_eco $(OPENROAD) flow/extract.tcl > $(ECO_BUILD)/logs/8_eco_extract.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco_extract.log; exit 1; }
 	grep '^extract:' $(ECO_BUILD)/logs/8_eco_extract.log
 
-$(ECO_BUILD)/8_eco_size.odb: $(ECO_BUILD)/8_eco.odb $(ECO_BUILD)/8_eco_slow.spef $(ECO_BUILD)/8_eco_fast.spef eco/resize.tcl flow/setup.tcl $(CONSTRAINTS)
-	$(ECO_RUN) eco/resize.tcl > $(ECO_BUILD)/logs/8_eco_size.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_eco_size.log; exit 1; }
-	grep '^eco:' $(ECO_BUILD)/logs/8_eco_size.log
-
-$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/8_eco_size.odb eco/final.tcl flow/setup.tcl $(CONSTRAINTS)
-	$(ECO_RUN) eco/final.tcl > $(ECO_BUILD)/logs/9_final.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
+# The base revision's final stage, on the change order's folder.
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/8_eco.odb flow/final.tcl flow/setup.tcl $(CONSTRAINTS)
+	FINAL_DIR=$(ECO_BUILD) FINAL_IN=8_eco $(ECO_RUN) flow/final.tcl > $(ECO_BUILD)/logs/9_final.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
 	grep '^final:' $(ECO_BUILD)/logs/9_final.log
 
 # GDS
@@ -108,19 +105,20 @@ eco-signoff: eco
 eco-views: $(ECO_BUILD)/9_final.gds
 	$(MAKE) --no-print-directory -j1 VIEWS_DB=$(ECO_BUILD)/9_final.odb VIEWS=$(ECO_BUILD)/views VIEW_LOGS=$(ECO_BUILD)/logs view-files
 
-# Every cell outside u_select, every macro and clock tree cell as in the start, and no clock
-# net over 8 sinks.
+# Outside u_select and the spares every connection as in the start, no clock net over 8 sinks,
+# and the change order's spares that the change used.
 eco-frozen: $(ECO_BUILD)/9_final.odb
 	FROZEN_START=$(ECO_START) CHECK_DB=$(ECO_BUILD)/9_final.odb $(OPENROAD) scripts/check_frozen.tcl > $(ECO_BUILD)/logs/check_frozen.log 2>&1; \
 	  status=$$?; grep '^frozen:' $(ECO_BUILD)/logs/check_frozen.log; exit $$status
 
-# The check must fail on a copy of the final database with one cell outside u_select moved.
+# The check must fail on a copy of the final database with the data input of one
+# statistic-unit register moved to another net.
 eco-frozen-selftest: $(ECO_BUILD)/9_final.odb
 	@mkdir -p $(ECO_BUILD)/frozen_fault
 	CHECK_DB=$(ECO_BUILD)/9_final.odb FAULT_DB=$(ECO_BUILD)/frozen_fault/9_final.odb $(OPENROAD) eco/frozen_fault.tcl > $(ECO_BUILD)/logs/frozen_fault.log 2>&1
 	grep '^fault:' $(ECO_BUILD)/logs/frozen_fault.log
 	FROZEN_START=$(ECO_START) CHECK_DB=$(ECO_BUILD)/frozen_fault/9_final.odb $(OPENROAD) scripts/check_frozen.tcl > $(ECO_BUILD)/logs/check_frozen_fault.log 2>&1; test $$? -ne 0
-	grep '^frozen: .*cells outside u_select unchanged .*FAIL 1 changed' $(ECO_BUILD)/logs/check_frozen_fault.log
+	grep '^frozen: connections outside u_select and the spares .*FAIL .*, 1 changed)' $(ECO_BUILD)/logs/check_frozen_fault.log
 
 eco-scan-shift: $(ECO_BUILD)/9_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/9_final.v SCAN_WORK=$(ECO_BUILD)/scan_shift
