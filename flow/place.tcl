@@ -93,10 +93,22 @@ dict for {signal net} $chosen {
   $tap setPlacementStatus PLACED
   lappend taps $tap
 }
+# The cells start in their order, in rows of 40 um about the middle, so that the legalizer
+# keeps the diodes spread among them.
 set copy_set [spare_create u_select/spare_copy $spare_copy_mix]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_width [expr {20 * $dbu}]
+set x [expr {$center_x - $half_width}]
+set row 0
 foreach inst $copy_set {
-  $inst setLocation $center_x $center_y
+  if {$x + [[$inst getMaster] getWidth] > $center_x + $half_width} {
+    set x [expr {$center_x - $half_width}]
+    incr row
+  }
+  set offset [expr {($row % 2 ? -1 : 1) * (($row + 1) / 2) * $row_height}]
+  $inst setLocation $x [expr {$center_y + $offset}]
   $inst setPlacementStatus PLACED
+  incr x [[$inst getMaster] getWidth]
 }
 spare_legalize [concat $taps $copy_set]
 

@@ -107,7 +107,32 @@ proc spare_create {prefix mix} {
       lappend ties $inst
     }
   }
-  return [concat $insts $ties]
+
+  # Diodes are spread evenly through the cluster's order, so that the cells laid in that order
+  # have one a few sites away. A diode at the cluster's edge, 35 um from a gate whose new wire
+  # broke the ratio on Metal3, never joined that wire's piece (run 19's change order).
+  set diodes {}
+  set others {}
+  foreach inst $insts {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      lappend diodes $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  set ordered {}
+  set step [expr {double([llength $others]) / ([llength $diodes] + 1)}]
+  set next $step
+  set placed 0
+  for {set index 0} {$index < [llength $others]} {incr index} {
+    lappend ordered [lindex $others $index]
+    if {$placed < [llength $diodes] && $index + 1 >= $next} {
+      lappend ordered [lindex $diodes $placed]
+      incr placed
+      set next [expr {$next + $step}]
+    }
+  }
+  return [concat $ordered [lrange $diodes $placed end] $ties]
 }
 
 proc spare_destroy {prefix insts} {
