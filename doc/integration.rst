@@ -266,6 +266,34 @@ cycles, or 41 us at 25 MHz.
 - The RTL ties the scan outputs low, but after stitching each one is the
   output of its chain's last flop and follows that flop in functional mode.
 
+Spare cells
+-----------
+
+The base revision carries spare cells, so that a later fix can be made by
+changing metal alone. Every spare has its inputs on tie cells of its own
+cluster and its output open. A spare flop has its reset held inactive, its
+data input low, its clock on a leaf of the ungated tree of its domain and
+its scan input in a chain of that same clock, so the chain lengths above
+include the spare flops.
+
+- General clusters: 66 of one mix (two scan flops, two NAND2, two NOR2, two
+  inverters, one MUX2, one XOR2, one AOI21, one OAI21, one ``buf_4`` and one
+  antenna diode), spread so that every standard cell lies within about
+  150 um of one. Each is named after the unit around it, with ``spare_`` in
+  the name (for example ``u_corr.spare_12_nand2_1_0``). The flops of the
+  clusters in the register unit are on ``hclk``, all others on ``clk``.
+- The change order's set, under ``u_select/spare_``: a tap buffer on each
+  of the statistic unit's write nets that the change order reads, the copy's
+  cells beside them and the compare's cells in the ``u_select`` region. The
+  change order uses most of it, and what it leaves is listed in its run
+  record.
+
+A later fix takes the spares of the functions it needs nearest the logic
+that it changes, connects their inputs and outputs by metal, and leaves
+every cell in place. A flop used this way is already clocked and in its
+chain. The diodes serve antenna repair of the new wires, and the buffers
+serve fanout. ``runs/spares.rst`` gives the mixes and where the sets stand.
+
 Software
 --------
 

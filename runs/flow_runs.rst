@@ -206,3 +206,14 @@ the flow are beside this file.
      - 0
      - 1,161,252
      - ``release_1.0.rst`` (sign-off figures)
+   * - 19
+     - spare cells in the base (51 general clusters, the change order's
+       set and taps) on the flow of run 18
+     - GDS after two ECO rounds (the third had nothing to repair)
+     - +0.094
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,188,200
+     - ``spares.rst`` (sign-off figures without the bench and DRC)

@@ -97,6 +97,7 @@ foreach corner {slow} {
 
 # PORT REGISTERS
 # The registers that an input port group reaches through at most depth combinational cells.
+# Buffers do not count, since repair adds them (run 20 put three on res_ready's way).
 proc port_registers {patterns depth} {
   set block [ord::get_db_block]
   set front {}
@@ -110,7 +111,8 @@ proc port_registers {patterns depth} {
   set registers {}
   for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
     set next {}
-    foreach net $front {
+    for {set index 0} {$index < [llength $front]} {incr index} {
+      set net [lindex $front $index]
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -120,6 +122,11 @@ proc port_registers {patterns depth} {
         if {[string match sg13g2_sdf* [$master getName]]} {
           if {[[$iterm getMTerm] getName] eq "D"} {
             dict set registers $inst 1
+          }
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend front $output
           }
         } elseif {![$master isBlock]} {
           foreach output [$inst getITerms] {

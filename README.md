@@ -27,9 +27,22 @@ fixed at the freeze, from 53% starting utilization: a core of 2,337.12 x
 
 Two revisions are delivered. The base revision has no dominance rule. The
 change-order revision adds the rule of the specification's change-order
-section, built by `make eco` as an ECO on the base revision's final database
-with its own sign-off configuration, `signoff/csd_eco.toml`
-(`runs/eco_change_order.rst`).
+section, with its own sign-off configuration, `signoff/csd_eco.toml`. In
+release 1.0 `make eco` built it as an ECO of 140 new cells on the base
+revision's final database (`runs/eco_change_order.rst`), so the two revisions
+needed two full mask sets. On main the base revision carries spare cells
+(`runs/spares.rst`), and `make eco` builds the change order on them as a
+metal-only revision: every cell of the base keeps its master, place and
+orientation, and only wires and vias on Metal1 to Metal5 differ, so both
+revisions share every base layer.
+
+## Releases
+
+| release | commit | record |
+|---|---|---|
+| 1.0 | `d964e9e` | `runs/release_1.0.rst` |
+
+A checkout of a release's commit and `make signoff` rebuild it.
 
 ## Release 1.0
 
@@ -48,7 +61,7 @@ ran `make signoff` once from a clean clone with an empty build folder.
   outside the repository, so it is N/A in a fresh clone. It was run on its
   own in the working repository at the same commit, and passes.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Every figure below comes from run 18 at commit `d964e9e`: the sign-off
 command's reports (`build/signoff/csd` and `build/signoff/csd_eco`), at the
@@ -93,7 +106,7 @@ can catch them.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Python reference model and the case generator |
 | `tests/` | model tests, the generated cases (`tests/cases/`) and the saturation proof (`tests/formal/`) |
-| `eco/` | change-order patches of the RTL, the model and the bench, and the change order's synthesis, ECO and final stages |
+| `eco/` | change-order patches of the RTL, the model and the bench, the patch's synthesis and the metal-only ECO stage |
 | `tb/` | top-level testbench and the four-state X-check bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
@@ -122,11 +135,14 @@ the floorplan and scan check, and the early sign-off of the placed database.
 
 `make signoff` builds every stage of the base revision to GDS and its
 hand-off views, runs the sign-off command in full and then our own checks
-(`make own-checks`: X-check, floorplan check, clock tree check and the scan
-shift through every chain). It then builds the change-order revision (`make
-eco`) on the base's final database with its views, runs the command on
-`signoff/csd_eco.toml` and the change order's own checks (frozen cells and
-clock leaves, and the scan shift of its netlist). Stage by stage: `make
+(`make own-checks`: X-check, floorplan check, clock tree check, the scan
+shift through every chain and the spare check with its self-test). It then
+builds the change-order revision (`make eco`) on the base's final database
+with its views, runs the command on `signoff/csd_eco.toml` and the change
+order's own checks (`make eco-frozen`, which holds the half of the freeze
+that the command's `[frozen]` table cannot: no connection change outside
+`u_select` and the spares, clock nets of at most 8 sinks, and the spares used
+and left; its self-test; and the scan shift of its netlist). Stage by stage: `make
 synth`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, all under
 `build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 18
 the base flow took 1 hour 34 minutes on 8 threads (an hour to detailed
