@@ -42,12 +42,21 @@ for {set entry 0} {$entry < 16} {incr entry} {
   lappend signals entry_write\[$entry\] [spare_tree [[$gate findITerm GATE] getNet]]
 }
 
-# Each signal is tapped on the net of its tree, with room for one more load, whose driver
-# is nearest the cluster. The cluster starts at the middle of the entry enables' drivers and
-# moves to the middle of the chosen drivers.
+# Each signal is tapped on the net of its tree, with room for one more load, that settles
+# first, counting 1 ps for each um from its driver to the cluster. Run 20 chose by distance
+# alone, and its change order tapped the value two buffers down the tree (1.1 ns after the
+# root), which left the copy path +0.035 ns. The cluster starts at the middle of the entry
+# enables' drivers and moves to the middle of the chosen drivers.
 proc driver_location {net} {
   return [[[$net getFirstOutput] getInst] getLocation]
 }
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+estimate_parasitics -placement
 set sum_x 0
 set sum_y 0
 set count 0
@@ -69,7 +78,8 @@ for {set round 0} {$round < 3} {incr round} {
     set best ""
     foreach net $nets {
       lassign [driver_location $net] x y
-      set score [list [expr {[spare_loads $net] >= 8}] [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+      set distance [expr {(abs($x - $center_x) + abs($y - $center_y)) / double($dbu)}]
+      set score [list [expr {[spare_loads $net] >= 8}] [expr {[driver_arrival $net] + 0.001 * $distance}]]
       if {$best eq "" || [lindex $score 0] < [lindex $best_score 0]
           || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
         set best $net
