@@ -217,3 +217,17 @@ the flow are beside this file.
      - 0
      - 1,188,200
      - ``spares.rst`` (sign-off figures without the bench and DRC)
+   * - 20
+     - spare cells with 66 general clusters; the closure fix (Metal5
+       estimate, clock values for the gate balance, repair margin at global
+       route); change order as a metal-only revision on its final database
+     - GDS of both revisions after two ECO rounds (the third had nothing to
+       repair)
+     - +0.059
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,183,402
+     - ``closure_run20.rst``, ``eco_metal.rst`` (sign-off figures without the
+       bench and DRC)

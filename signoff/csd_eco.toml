@@ -14,10 +14,12 @@ gds = "build/csd_eco/9_final.gds"
 # The table takes no except list, since one would free the same cells from base_layers. That
 # the connections outside u_select and its spares stay as they are is our own check
 # (make eco-frozen), because logic and netlist would need u_select in an except list.
+# The command holds the layers that it names unchanged, so the list names the layers above
+# Metal5 that the change may not touch, and base_layers holds everything below Metal1.
 [frozen]
 start = "build/csd/9_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"

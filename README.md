@@ -61,6 +61,31 @@ ran `make signoff` once from a clean clone with an empty build folder.
   outside the repository, so it is N/A in a fresh clone. It was run on its
   own in the working repository at the same commit, and passes.
 
+## Toward release 1.1
+
+Release 1.1 puts spare cells into the base revision and rebuilds the change
+order on them as a metal-only revision. It is not released: the release run
+(`make signoff` of both revisions from a clean checkout) has not been made,
+and nothing on main is signed off. What stands on main:
+
+- The base revision with spares (`runs/spares.rst`): 66 general clusters
+  within 151.8 um of every standard cell, and the change order's set beside
+  the statistic unit and in the `u_select` region. Run 20 built it with the
+  fix for run 18's loss of setup before routing (`runs/closure_run20.rst`):
+  detailed routing started with setup met (+0.072 ns extracted against
+  -0.308 ns in run 18), and the final database read +0.059 ns of setup and
+  +0.025 ns of hold at sign-off. Every check of the sign-off command that ran
+  on it passed (all but the bench, coverage, mutants, DRC and the record
+  checks), and so did our own checks.
+- The change order as a metal-only stage (`runs/eco_metal.rst`): on run 20
+  it used 131 spares and all 40 taps, added, removed, resized and moved no
+  cell, and passed our frozen check. Its patch met setup by +0.035 ns, but
+  the rerouted nets slowed a base path of the statistic unit to -0.009 ns, so
+  the change order's `slack` check fails on run 20.
+- Not yet run: the base and the change order with the last two changes (taps
+  on the earliest net of each value, diodes spread through the clusters), DRC
+  of either revision, and the views of both.
+
 ## Targets and results of release 1.0
 
 Every figure below comes from run 18 at commit `d964e9e`: the sign-off
