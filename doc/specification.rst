@@ -430,10 +430,17 @@ Accept-path reserve
 A dominance rule is planned after netlist freeze. Its 16-bit compare takes
 about 1.1 ns at the slow corner, so it will be formed for both outcomes before
 the accept cycle and will add one gate to it. The accept decision and its
-outcome registers keep at least 0.5 ns of setup slack, and the clock leaves of
-``u_select`` carry at most 6 sinks, so that new flops can join them within the
-fanout limit of 8. The selection controller keeps its own hierarchy and lies in
-a region of lower density.
+outcome registers keep at least 0.5 ns of setup slack. The selection
+controller keeps its own hierarchy and lies in a region of lower density.
+
+The base revision carries the spare cells that the change-order revision is
+built from, so that the two revisions differ only in their wires and vias.
+The flow inserts them, and they are not in the RTL: a spare's inputs are
+tied, its output is open, and a spare flop's data input is tied and its
+output feeds only its scan successor, so in functional mode no output or
+register depends on a spare. Spare flops sit on clock leaves of at most 8
+sinks and in scan chains of their own clock, and a used spare flop keeps
+both. The mixes and places are given in the implementation's spare record.
 
 RTL freeze
 ----------
