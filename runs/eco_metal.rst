@@ -126,7 +126,7 @@ and the record checks not run)::
     PASS  routing      6 of 6 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  rtl          7 of 7 items passed
-    LVS_LINE
+    PASS  lvs          12 of 12 items passed
 
 ``rtl`` proved the routed netlist against the patched RTL and ``equiv``
 against the resynthesized patched netlist, with the floor registers on the
