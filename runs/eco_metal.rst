@@ -123,6 +123,8 @@ and the record checks not run)::
     FAIL  slack        35 of 36 items passed
             fail setup/func/slow_1p08V_125C: -0.009027 ns (at least 0), u_stat.d_last[29]$_DFFE_PP_/Q
             to u_stat.divisor[12]$_DFFE_PP_/D; 1 of 14989 endpoints miss, by 0.009027 ns in all
+    FAIL  frozen       7 of 16 items passed
+            fail layer/Metal1: 323 changes: _022149_ (Via1_YY new at 896.64 1169.7), ... and 318 more
     PASS  routing      6 of 6 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  rtl          7 of 7 items passed
