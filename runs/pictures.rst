@@ -106,3 +106,13 @@ Not checked
 - The pin table's failing runs used two faults only. A pin with two shapes,
   a pin off every edge and a broken strap pitch stop it too, but were not
   tried.
+
+Spare cells
+-----------
+
+From run 20 the placement picture draws every cell whose name holds
+``spare_`` in black, over the unit colors, so that the general clusters, the
+compare set in the ``u_select`` region and the copy set above it can be
+seen. ``csd_place.png`` is now run 20's placement (commit ``8812df5``);
+``csd_route.png`` is still run 18's routed GDS, since the route picture of a
+run with spares was not drawn.

@@ -13,9 +13,9 @@ AHB-Lite register port on its own 100 MHz clock.
 The picture is the routed GDS of flow run 18, the release run (`make signoff`
 at commit `d964e9e`), drawn with Metal2 to TopMetal1 and the macros in gray
 with their names. The seven SRAMs line the core's edges with their pins
-toward the logic. `runs/csd_place.png` shows the same run's placement with
-the cells colored by unit and the `u_select` region. Runs 17 and 18 drew the
-same pictures, byte for byte.
+toward the logic. `runs/csd_place.png` shows the placement of run 20 (commit
+`8812df5`), the first with spare cells, with the cells colored by unit, the
+`u_select` region and the spares in black.
 
 The RTL was frozen at commit `14d8a86`. Every later RTL change needs a reason
 from a report, a review or a failing test, and is listed in the
