@@ -273,8 +273,10 @@ The base revision carries spare cells, so that a later fix can be made by
 changing metal alone. Every spare has its inputs on tie cells of its own
 cluster and its output open. A spare flop has its reset held inactive, its
 data input low, its clock on a leaf of the ungated tree of its domain and
-its scan input in a chain of that same clock, so the chain lengths above
-include the spare flops.
+its scan input in a chain of that same clock. The chain lengths above are
+run 18's, before the spares. In run 20 the chains held 1,013, 1,013, 1,013,
+1,021, 1,030, 1,013 and 1,014 flops on ``clk`` and 115 on ``hclk``, 7,232 in
+all with 158 spare flops, and every chain shifted in both revisions.
 
 - General clusters: 66 of one mix (two scan flops, two NAND2, two NOR2, two
   inverters, one MUX2, one XOR2, one AOI21, one OAI21, one ``buf_4`` and one
@@ -286,7 +288,7 @@ include the spare flops.
   of the statistic unit's write nets that the change order reads, the copy's
   cells beside them and the compare's cells in the ``u_select`` region. The
   change order uses most of it, and what it leaves is listed in its run
-  record.
+  record (``runs/eco_metal.rst``).
 
 A later fix takes the spares of the functions it needs nearest the logic
 that it changes, connects their inputs and outputs by metal, and leaves
