@@ -327,11 +327,13 @@ base revision, and a burst is never longer than in the base revision. The
 specification gives the rule as built in its section on the change-order
 revision.
 
-The change order is made on the base revision's routed database. It leaves
-the clock tree, the macros and every cell outside ``u_select`` in place, so
-the outline, the pins and the supply straps of these notes hold for both
-revisions. Its new flops join existing clock leaves and scan chains, so only
-the chain lengths above change. ``make eco-views`` writes its views into
+The change order is made on the base revision's routed database. In
+release 1.0 it added 140 cells to ``u_select`` and left the clock tree, the
+macros and every other cell in place, and its new flops joined existing
+clock leaves and scan chains. On main it uses the base's spare cells instead
+and changes only wires and vias on Metal1 to Metal5, so the two revisions
+share every base layer, their chains are the same, and the outline, the pins
+and the supply straps of these notes hold for both. ``make eco-views`` writes its views into
 ``build/csd_eco/views/``. In run 18 its Liberty models had the same arcs as
 the base revision's and lay within 0.47 ps of the block's own timing at each
 corner, its worst setup and hold were those of the base revision (+0.022 ns
