@@ -142,6 +142,17 @@ registers of ``u_select``. Hold is thinner than in run 18 (+0.039 ns), because
 the second round fixed hold by 0.011 ns and the third found nothing to
 repair.
 
+Run 21
+------
+
+Run 21 repeats run 20 with the taps on the earliest net of each value and the
+diodes spread through the clusters (commit ``207a7ec``). It reached detailed
+routing in the same way: global route ended at -0.056 ns (TNS -0.555 ns) and
+the extraction of the detailed route read +0.072 ns in run 20 and +0.094 ns
+here, with 0 router violations and no antenna, and hold at -0.082 ns (fast)
+for the ECO rounds. The run was stopped there with the session, so it has no
+ECO rounds, final database or change order.
+
 Not run
 -------
 

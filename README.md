@@ -83,7 +83,8 @@ and nothing on main is signed off. What stands on main:
   the rerouted nets slowed a base path of the statistic unit to -0.009 ns, so
   the change order's `slack` check fails on run 20.
 - Not yet run: the base and the change order with the last two changes (taps
-  on the earliest net of each value, diodes spread through the clusters), DRC
+  on the earliest net of each value, diodes spread through the clusters)
+  beyond detailed routing (run 21 read +0.094 ns there and was stopped), DRC
   of either revision, and the views of both.
 
 ## Targets and results of release 1.0
