@@ -146,7 +146,7 @@ Run 21
 ------
 
 Run 21 repeats run 20 with the taps on the earliest net of each value and the
-diodes spread through the clusters (commit ``207a7ec``). It reached detailed
+diodes spread through the clusters (flow of commit ``420029f``). It reached detailed
 routing in the same way: global route ended at -0.056 ns (TNS -0.555 ns) and
 the extraction of the detailed route read +0.072 ns in run 20 and +0.094 ns
 here, with 0 router violations and no antenna, and hold at -0.082 ns (fast)

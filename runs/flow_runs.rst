@@ -231,3 +231,14 @@ the flow are beside this file.
      - 1,183,402
      - ``closure_run20.rst``, ``eco_metal.rst`` (sign-off figures without the
        bench and DRC)
+   * - 21
+     - run 20 with the taps on the earliest net of each value and the diodes
+       spread through the clusters
+     - detailed route, extracted; stopped there with the session
+     - +0.094
+     - 0
+     - -0.082
+     - 0
+     - 0
+     - not read
+     - ``closure_run20.rst``
