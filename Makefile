@@ -185,6 +185,19 @@ $(VIEWS)/csd_%.sdc: $(VIEWS)/csd_slow.spef flow/views.tcl constraints/csd_%.sdc 
 	VIEW=sdc MODE=$* CORNER=slow $(VIEW_RUN) > $(VIEW_LOGS)/views_sdc_$*.log 2>&1 || { tail -n 30 $(VIEW_LOGS)/views_sdc_$*.log; exit 1; }
 	grep '^views:' $(VIEW_LOGS)/views_sdc_$*.log
 
+# Each corner's SPEF view against the sign-off command's parasitics of that corner, which
+# carry the corner's factor in their unit where the views scale the values.
+SIGNOFF_PARASITICS ?= build/signoff/csd/parasitics
+VIEW_SPEF_PAIRS = slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+.PHONY: views-spef
+views-spef:
+	@mkdir -p $(VIEW_LOGS)
+	status=0; for pair in $(VIEW_SPEF_PAIRS); do \
+	  view=$${pair%%:*}; corner=$${pair#*:}; \
+	  $(PYTHON_EXE) scripts/compare_spef.py $(VIEWS)/csd_$$view.spef $(SIGNOFF_PARASITICS)/$$corner.spef > $(VIEW_LOGS)/views_spef_compare_$$view.log 2>&1 || status=1; \
+	  echo "views: csd_$$view.spef against $$corner.spef"; grep '^spef:' $(VIEW_LOGS)/views_spef_compare_$$view.log; \
+	done; exit $$status
+
 # IR-DROP FEED POINTS
 # The committed signoff/csd_power.toml comes from this target. TopMetal2 pitch in um.
 TOPMETAL2_PITCH ?= 100
@@ -262,13 +275,17 @@ check-spares-selftest: $(FLOW_BUILD)/9_final.odb
 own-checks: xcheck check-floorplan check-clocks scan-shift check-spares check-spares-selftest
 
 # The full sign-off of both revisions: every stage to GDS, the command in both modes, then
-# our own checks and the views. The change order is built on the base's final database and
-# signed off while the base revision's sign-off runs, since each DRC takes over two hours
-# (its longest decks run on one thread). A failing verdict of either revision does not stop
-# the other (-k), but make fails at the end. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# our own checks, the views and each SPEF view against sign-off's parasitics. The change
+# order is built on the base's final database and signed off while the base revision's
+# sign-off runs, since each DRC takes over two hours (its longest decks run on one thread).
+# A failing verdict of either revision does not stop the other (-k), but make fails at the
+# end. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/9_final.gds
-	$(MAKE) --no-print-directory -k -j3 base-signoff eco-signoff base-views
+	status=0; \
+	$(MAKE) --no-print-directory -k -j3 base-signoff eco-signoff base-views || status=1; \
+	$(MAKE) --no-print-directory -k views-spef eco-views-spef || status=1; \
+	exit $$status
 
 .PHONY: base-signoff base-views
 base-signoff: $(FLOW_BUILD)/9_final.gds

@@ -9,7 +9,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_THREADS ?= 4
 ECO_RUN = ECO_THREADS=$(ECO_THREADS) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_BUILD)/1_synth.v $(OPENROAD)
 
-.PHONY: eco-src eco-synth eco-count eco-patch eco eco-views eco-signoff eco-frozen eco-frozen-selftest eco-scan-shift
+.PHONY: eco-src eco-synth eco-count eco-patch eco eco-views eco-views-spef eco-signoff eco-frozen eco-frozen-selftest eco-scan-shift
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -104,6 +104,9 @@ eco-signoff: eco
 # The base revision's view rules on the change order's final database.
 eco-views: $(ECO_BUILD)/9_final.gds
 	$(MAKE) --no-print-directory -j1 VIEWS_DB=$(ECO_BUILD)/9_final.odb VIEWS=$(ECO_BUILD)/views VIEW_LOGS=$(ECO_BUILD)/logs view-files
+
+eco-views-spef:
+	$(MAKE) --no-print-directory views-spef VIEWS=$(ECO_BUILD)/views VIEW_LOGS=$(ECO_BUILD)/logs SIGNOFF_PARASITICS=build/signoff/csd_eco/parasitics
 
 # Outside u_select and the spares every connection as in the start, no clock net over 8 sinks,
 # and the change order's spares that the change used.
