@@ -146,16 +146,42 @@ Run 21
 ------
 
 Run 21 repeats run 20 with the taps on the earliest net of each value and the
-diodes spread through the clusters (flow of commit ``420029f``). It reached detailed
-routing in the same way: global route ended at -0.056 ns (TNS -0.555 ns) and
-the extraction of the detailed route read +0.072 ns in run 20 and +0.094 ns
-here, with 0 router violations and no antenna, and hold at -0.082 ns (fast)
-for the ECO rounds. The run was stopped there with the session, so it has no
-ECO rounds, final database or change order.
+diodes spread through the clusters (flow of commit ``420029f``). It was
+stopped after detailed routing in one session and taken on from the routed
+database in the next, with the same stages and threads. Run 22, a full
+``make signoff`` (``signoff_run22.rst``), built the same flow from an empty
+folder and repeated it line for line, down to a byte-equal final DEF.
+
+=================================  ================  ================
+stage, setup WNS / TNS (ns)        run 20            run 21
+=================================  ================  ================
+global route, end of stage         -0.038 / -0.055   -0.056 / -0.555
+detailed route, extracted          +0.072 / 0        +0.094 / 0
+ECO round 1, extracted             -0.428 / -3.274   +0.091 / 0
+ECO round 2, extracted             +0.059 / 0        +0.093 / 0
+final, sign-off's RC corners       +0.059 / 0        +0.091 / 0
+hold at final, fast / slow         +0.010 / +0.033   +0.042 / +0.155
+=================================  ================  ================
+
+The first ECO round had no setup to repair and no net over the fanout limit,
+so it left no ``buf_1`` on the placement estimate and lost nothing, unlike
+runs 18 and 20. It changed 92 cells and took one antenna round, and left
+hold at -0.072 ns extracted. The second round put two delay cells in front
+of SRAM data inputs and buffered ten more, and the third found nothing to
+repair::
+
+    eco: hold u_res_f1_b.u_macro/B_DIN[27] 0.163 ns
+    eco: hold u_corr_a.u_macro/B_DIN[30] 0.254 ns
+    eco: after repair setup WNS 0.091 ns (slow), hold WNS 0.048 ns (fast), 0.156 ns (slow), 0 slew misses
+    eco: nothing to repair, 8_eco2 written as 8_eco
+    final: 548 u_select endpoints, setup slack 1.695 ns (slow), hold slack 0.193 ns (fast)
+    final: setup WNS 0.091 ns, TNS 0.000 ns (slow), hold WNS 0.042 ns (fast), 0.155 ns (slow)
+
+The change order on run 21 is in ``eco_metal.rst``.
 
 Not run
 -------
 
 - DRC of run 20. The sign-off command's other checks ran on it (see
-  ``flow_runs.rst``).
+  ``flow_runs.rst``). DRC of run 21's layout ran in run 22.
 - A run with Metal5 at 1.85e-4 pF/um.

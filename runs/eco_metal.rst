@@ -47,20 +47,22 @@ function and 28 of 29 diodes.
 Trials
 ------
 
-=============================  ===============  ===============  ===============  ===============
-figure (ns)                    run 19 placed    run 19 routed    run 20 placed    run 20 routed
-=============================  ===============  ===============  ===============  ===============
-patch setup, slow              +0.312           +0.127           +0.092           +0.035
-from ``u_stat.round3``         +0.312           +0.220           +0.346           +0.035
-patch hold, fast               +0.230           +0.263           +0.249           +0.160
-block setup after the change   n/a              +0.094           n/a              -0.009
-antenna nets left              n/a              1                n/a              0
-=============================  ===============  ===============  ===============  ===============
+=============================  ======  ======  ======  ======  ======  ======
+figure (ns)                    run 19  run 19  run 20  run 20  run 21  run 21
+                               placed  routed  placed  routed  placed  routed
+=============================  ======  ======  ======  ======  ======  ======
+patch setup, slow              +0.312  +0.127  +0.092  +0.035  +0.426  +0.273
+from the statistic unit        +0.312  +0.220  +0.346  +0.035  +0.676  +0.525
+patch hold, fast               +0.230  +0.263  +0.249  +0.160  +0.220  +0.194
+block setup after the change   n/a     +0.094  n/a     -0.009  n/a     +0.090
+antenna nets left              n/a     1       n/a     0       n/a     0
+=============================  ======  ======  ======  ======  ======  ======
 
 Placed trials are on placement estimates of the tree database; routed trials
 on the final database, extracted at sign-off's RC corners. Run 19's trials
 ran on 4 threads (49 minutes for the routed one), run 20's on 8 (25
-minutes).
+minutes) and run 21's on 4 (about 2 minutes placed and 30 minutes routed,
+beside other runs).
 
 Run 20's worst patch path is the copy of ``floor_value``. The tap took
 ``post_value`` two buffers down its tree, 1.1 ns after the value settles at
@@ -75,8 +77,69 @@ the root, and the copy flop's clock leaf is 0.3 ns earlier than the launch::
 
 The taps are now placed on the net of each tree that settles first
 (``flow/place.tcl``). On run 20's placement that is the root net for every
-bit read, 0.6 to 1.2 ns earlier than the branch the run took. This was not
-run through routing.
+bit read, 0.6 to 1.2 ns earlier than the branch the run took.
+
+Run 21
+------
+
+Run 21's base has the taps on the earliest nets and the diodes spread
+through each cluster. The change order on its final database (4 threads,
+as ``make eco`` runs it) mapped the same 120 cells on the same masters, with
+a wire length of 34,589 um after five passes of swaps, and routed 250 nets
+again. The copy path from the statistic unit now has +0.525 ns, and the worst
+patch path is the compare into ``floor_pick`` (+0.273 ns), from
+``u_select/pass[1]`` through its five ``buf_1`` and the spare ``xnor2`` and
+``mux2`` chain::
+
+    final: 548 u_select endpoints, setup slack 0.273 ns (slow), hold slack 0.194 ns (fast)
+    final: setup WNS 0.090 ns, TNS 0.000 ns (slow), hold WNS 0.044 ns (fast), 0.160 ns (slow)
+
+The block's worst setup path after the change is the base's own (+0.091 ns
+in the base). Seven nets broke the antenna ratio after the first route, one
+after the second, and none after the third, with 8 of the 29 diodes used.
+Run 22 (``signoff_run22.rst``) repeated this change order line for line.
+
+Coupling and two routing trials on run 20
+-----------------------------------------
+
+On run 20 the sign-off parasitics show why the base path
+``u_stat.d_last[29]`` to ``u_stat.divisor[12]`` lost 0.080 ns. None of its
+nets was routed again, but the tap outputs now run beside them from the
+drivers to the copy. One net of its chain went from 44.4 to 55.9 fF, of which
+7.1 and 7.7 fF are coupling to ``u_select/spare_tap_0_out`` and
+``spare_tap_1_out``. The change also rewired 144 nets whose connections did
+not change, most of them clock nets far from the change (for example
+``clknet_0_hclk``), because the router starts from 937 violations and rips
+up neighbours. Those add a few ps to clock arrivals, which the common path
+largely cancels.
+
+Two changes to the routing of the stage were run on run 20 and compared by
+the final stage's report at sign-off's RC corners:
+
+====================================  ===========  =======================  ========================
+trial                                 block setup  patch setup (u_select)   untouched nets rewired
+====================================  ===========  =======================  ========================
+stage as it is                        -0.009       +0.035                   144
+double spacing on 136 long new nets   +0.019       +0.033                   350
+every other net held                  -0.048       -0.048                   10
+====================================  ===========  =======================  ========================
+
+- Double spacing (a non-default rule of twice the minimum spacing on Metal1
+  to Metal5, on every touched net whose pins span more than 30 um, set only
+  for detailed routing since global routing stopped with GRT-0183 on such a
+  net) recovered 0.028 ns of the coupling. The router needed 12 iterations
+  in place of 4, rewired more of the neighbours, and the stage took 76 minutes
+  on 4 threads beside other runs.
+- Holding every other net (each made special in a scratch session from the
+  DEF, the touched nets routed there and their wires copied back) kept all
+  but 10 untouched nets as they were, and the base path recovered to
+  +0.014 ns. The change's own wires then detoured around the held ones and
+  the compare path into ``floor_pick`` missed by 0.048 ns.
+
+Neither is in the stage. Run 21's base closes the change order with
++0.090 ns, and both would cost either routing time or the patch's own
+margin. A later change whose wires cross a path with under 0.1 ns of margin
+is the case that needs one of them.
 
 The base path ``u_stat.d_last[29]`` to ``u_stat.divisor[12]`` met setup by
 +0.071 ns in the base and missed by 0.009 ns in the change order. Nothing on
@@ -163,6 +226,5 @@ Not run
 -------
 
 - DRC, the views, and the bench, coverage and mutants of the patched
-  configuration on the metal-only revision.
-- The base and the change order after the last two changes (taps by
-  arrival, diodes spread through the clusters).
+  configuration on run 20's metal-only revision. Run 22 ran them on the
+  same change order as run 21's (``signoff_run22.rst``).
