@@ -233,12 +233,25 @@ the flow are beside this file.
        bench and DRC)
    * - 21
      - run 20 with the taps on the earliest net of each value and the diodes
-       spread through the clusters
-     - detailed route, extracted; stopped there with the session
-     - +0.094
+       spread through the clusters; change order as a metal-only revision
+     - GDS of both revisions after two ECO rounds (the third had nothing to
+       repair), taken on after detailed routing in a second session
+     - +0.091
      - 0
-     - -0.082
+     - +0.042
      - 0
      - 0
-     - not read
-     - ``closure_run20.rst``
+     - 1,184,736
+     - ``closure_run20.rst``, ``eco_metal.rst``
+   * - 22
+     - run 21 from an empty build folder (``make signoff`` at commit
+       ``d0c7f04``)
+     - GDS and sign-off of both revisions; csd PASS, csd_eco FAIL on a stale
+       pending row only
+     - +0.091
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1,184,736
+     - ``signoff_run22.rst`` (sign-off figures)

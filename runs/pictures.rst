@@ -113,6 +113,9 @@ Spare cells
 From run 20 the placement picture draws every cell whose name holds
 ``spare_`` in black, over the unit colors, so that the general clusters, the
 compare set in the ``u_select`` region and the copy set above it can be
-seen. ``csd_place.png`` is now run 20's placement (commit ``8812df5``);
-``csd_route.png`` is still run 18's routed GDS, since the route picture of a
-run with spares was not drawn.
+seen. Both pictures are now run 22's (``make signoff`` at commit
+``d0c7f04``), drawn from its ``5_place.def`` and its ``9_final.gds`` with
+``9_final.def`` by the two scripts, run directly on that run's folder::
+
+    image: 74510 cells, 10964 by name, 7 macros, 310 pins
+    image: u_loader 751, u_lane0 22509, u_corr 25572, u_stat 16743, u_select 2812, u_result 392, u_regs 719, SRAM wrappers 3451, other 77, spare cells 1484

@@ -10,12 +10,12 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of flow run 18, the release run (`make signoff`
-at commit `d964e9e`), drawn with Metal2 to TopMetal1 and the macros in gray
-with their names. The seven SRAMs line the core's edges with their pins
-toward the logic. `runs/csd_place.png` shows the placement of run 20 (commit
-`8812df5`), the first with spare cells, with the cells colored by unit, the
-`u_select` region and the spares in black.
+The picture is the routed GDS of flow run 22 (`make signoff` at commit
+`d0c7f04`, `runs/signoff_run22.rst`), drawn with Metal2 to TopMetal1 and the
+macros in gray with their names. The seven SRAMs line the core's edges with
+their pins toward the logic. `runs/csd_place.png` shows the same run's
+placement with the cells colored by unit, the `u_select` region and the
+spare cells in black.
 
 The RTL was frozen at commit `14d8a86`. Every later RTL change needs a reason
 from a report, a review or a failing test, and is listed in the
@@ -64,28 +64,36 @@ ran `make signoff` once from a clean clone with an empty build folder.
 ## Toward release 1.1
 
 Release 1.1 puts spare cells into the base revision and rebuilds the change
-order on them as a metal-only revision. It is not released: the release run
-(`make signoff` of both revisions from a clean checkout) has not been made,
-and nothing on main is signed off. What stands on main:
+order on them as a metal-only revision. It is not released yet. Run 22
+(`runs/signoff_run22.rst`) was `make signoff` from a clean clone of commit
+`d0c7f04` with an empty build folder.
 
-- The base revision with spares (`runs/spares.rst`): 66 general clusters
-  within 151.8 um of every standard cell, and the change order's set beside
-  the statistic unit and in the `u_select` region. Run 20 built it with the
-  fix for run 18's loss of setup before routing (`runs/closure_run20.rst`):
-  detailed routing started with setup met (+0.072 ns extracted against
-  -0.308 ns in run 18), and the final database read +0.059 ns of setup and
-  +0.025 ns of hold at sign-off. Every check of the sign-off command that ran
-  on it passed (all but the bench, coverage, mutants, DRC and the record
-  checks), and so did our own checks.
-- The change order as a metal-only stage (`runs/eco_metal.rst`): on run 20
-  it used 131 spares and all 40 taps, added, removed, resized and moved no
-  cell, and passed our frozen check. Its patch met setup by +0.035 ns, but
-  the rerouted nets slowed a base path of the statistic unit to -0.009 ns, so
-  the change order's `slack` check fails on run 20.
-- Not yet run: the base and the change order with the last two changes (taps
-  on the earliest net of each value, diodes spread through the clusters)
-  beyond detailed routing (run 21 read +0.094 ns there and was stopped), DRC
-  of either revision, and the views of both.
+- The base revision with spares (`runs/spares.rst`, `runs/closure_run20.rst`)
+  is signed off in that run: `SIGNOFF PASS csd` (28 passed, none failed),
+  with our own checks passed. Detailed routing started at +0.094 ns
+  extracted (run 18: -0.308 ns), and the registers of `u_select` keep
+  1.695 ns of setup.
+- The change order as a metal-only revision (`runs/eco_metal.rst`) added,
+  removed, resized and moved no cell, used 178 cells of its set (taps and
+  diodes included), met setup by +0.090 ns and hold by +0.049 ns, and passed
+  our frozen check and every check of the command but one. `SIGNOFF FAIL
+  csd_eco` came only from the pending row `csd_eco:slack`, which held run
+  20's miss and under which nothing failed. The row is removed on main.
+- Release 1.1 is therefore one more `make signoff`, from a commit whose
+  `signoff/pending` has only the `dominance_range` row.
+
+| figure | base revision | change order |
+|---|---|---|
+| setup, func at slow | +0.091 ns | +0.090 ns, the same base path |
+| hold, worst corner | +0.049 ns (fast) | +0.049 ns (fast) |
+| burst, turnaround | 6,344 and 3 cycles | 6,344 and 3 cycles |
+| DRC | 0 markers, every deck (8,266 s) | 0 markers (7,200 s) |
+| LVS | passes | passes |
+| static IR drop | 0.16% VDD, 0.19% VSS | 0.16%, 0.19% |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 (386 nets rerouted) |
+| scan | 8 chains, 7,232 flops | the same chains |
+| cell area | 1,184,736 um2 | the same cells |
+| power on the bench's workload | 52.3 mW | 52.6 mW |
 
 ## Targets and results of release 1.0
 
@@ -136,7 +144,7 @@ can catch them.
 | `tb/` | top-level testbench and the four-state X-check bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | floorplan, clock tree and scan shift checks, X-check, IR feed points, layout pictures, release tables |
+| `scripts/` | floorplan, clock tree, spare and frozen checks, scan shift, X-check, IR feed points, SPEF view comparison, layout pictures, release tables |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
