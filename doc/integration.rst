@@ -274,7 +274,7 @@ changing metal alone. Every spare has its inputs on tie cells of its own
 cluster and its output open. A spare flop has its reset held inactive, its
 data input low, its clock on a leaf of the ungated tree of its domain and
 its scan input in a chain of that same clock. The chain lengths above are
-run 18's, before the spares. In run 22 the chains held 1,013, 1,014, 1,013,
+run 18's, before the spares. In release 1.1 (run 23) the chains held 1,013, 1,014, 1,013,
 1,015, 1,036, 1,014 and 1,014 flops on ``clk`` and 113 on ``hclk``, 7,232 in
 all with 158 spare flops, and every chain shifted in both revisions.
 

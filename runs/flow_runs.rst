@@ -255,3 +255,14 @@ the flow are beside this file.
      - 0
      - 1,184,736
      - ``signoff_run22.rst`` (sign-off figures)
+   * - 23
+     - run 22 from an empty build folder (``make signoff`` at commit
+       ``4676fb8``): release 1.1
+     - GDS and sign-off of both revisions; SIGNOFF PASS csd and csd_eco
+     - +0.091
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1,184,736
+     - ``release_1.1.rst`` (sign-off figures)

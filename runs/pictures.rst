@@ -115,7 +115,10 @@ From run 20 the placement picture draws every cell whose name holds
 compare set in the ``u_select`` region and the copy set above it can be
 seen. Both pictures are now run 22's (``make signoff`` at commit
 ``d0c7f04``), drawn from its ``5_place.def`` and its ``9_final.gds`` with
-``9_final.def`` by the two scripts, run directly on that run's folder::
+``9_final.def`` by the two scripts, run directly on that run's folder. The
+same scripts run on the folder of run 23, release 1.1 (commit ``4676fb8``),
+wrote both pictures byte for byte equal to these, so they are release 1.1's
+as well::
 
     image: 74510 cells, 10964 by name, 7 macros, 310 pins
     image: u_loader 751, u_lane0 22509, u_corr 25572, u_stat 16743, u_select 2812, u_result 392, u_regs 719, SRAM wrappers 3451, other 77, spare cells 1484

@@ -10,10 +10,10 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of flow run 22 (`make signoff` at commit
-`d0c7f04`, `runs/signoff_run22.rst`), drawn with Metal2 to TopMetal1 and the
-macros in gray with their names. The seven SRAMs line the core's edges with
-their pins toward the logic. `runs/csd_place.png` shows the same run's
+The picture is the routed GDS of release 1.1 (flow run 23, `make signoff` at
+commit `4676fb8`, `runs/release_1.1.rst`), drawn with Metal2 to TopMetal1 and
+the macros in gray with their names. The seven SRAMs line the core's edges
+with their pins toward the logic. `runs/csd_place.png` shows the same run's
 placement with the cells colored by unit, the `u_select` region and the
 spare cells in black.
 
@@ -30,17 +30,18 @@ change-order revision adds the rule of the specification's change-order
 section, with its own sign-off configuration, `signoff/csd_eco.toml`. In
 release 1.0 `make eco` built it as an ECO of 140 new cells on the base
 revision's final database (`runs/eco_change_order.rst`), so the two revisions
-needed two full mask sets. On main the base revision carries spare cells
-(`runs/spares.rst`), and `make eco` builds the change order on them as a
-metal-only revision: every cell of the base keeps its master, place and
-orientation, and only wires and vias on Metal1 to Metal5 differ, so both
-revisions share every base layer.
+needed two full mask sets. From release 1.1 the base revision carries spare
+cells (`runs/spares.rst`), and `make eco` builds the change order on them as
+a metal-only revision (`runs/eco_metal.rst`): every cell of the base keeps
+its master, place and orientation, and only wires and vias on Metal1 to
+Metal5 differ, so both revisions share every base layer.
 
 ## Releases
 
 | release | commit | record |
 |---|---|---|
 | 1.0 | `d964e9e` | `runs/release_1.0.rst` |
+| 1.1 | `4676fb8` | `runs/release_1.1.rst` |
 
 A checkout of a release's commit and `make signoff` rebuild it.
 
@@ -61,71 +62,63 @@ ran `make signoff` once from a clean clone with an empty build folder.
   outside the repository, so it is N/A in a fresh clone. It was run on its
   own in the working repository at the same commit, and passes.
 
-## Toward release 1.1
+## Release 1.1
 
-Release 1.1 puts spare cells into the base revision and rebuilds the change
-order on them as a metal-only revision. It is not released yet. Run 22
-(`runs/signoff_run22.rst`) was `make signoff` from a clean clone of commit
-`d0c7f04` with an empty build folder.
+Release 1.1 is commit `4676fb8`, on which run 23 (`runs/release_1.1.rst`)
+ran `make signoff` once from a clean clone with an empty build folder, in
+4 hours 24 minutes. It puts spare cells into the base revision
+(`runs/spares.rst`) and builds the change order on them as a metal-only
+revision (`runs/eco_metal.rst`).
 
-- The base revision with spares (`runs/spares.rst`, `runs/closure_run20.rst`)
-  is signed off in that run: `SIGNOFF PASS csd` (28 passed, none failed),
-  with our own checks passed. Detailed routing started at +0.094 ns
-  extracted (run 18: -0.308 ns), and the registers of `u_select` keep
-  1.695 ns of setup.
-- The change order as a metal-only revision (`runs/eco_metal.rst`) added,
-  removed, resized and moved no cell, used 178 cells of its set (taps and
-  diodes included), met setup by +0.090 ns and hold by +0.049 ns, and passed
-  our frozen check and every check of the command but one. `SIGNOFF FAIL
-  csd_eco` came only from the pending row `csd_eco:slack`, which held run
-  20's miss and under which nothing failed. The row is removed on main.
-- Release 1.1 is therefore one more `make signoff`, from a commit whose
-  `signoff/pending` has only the `dominance_range` row.
+- Signed off: the base revision with spares, `SIGNOFF PASS csd` (28 passed,
+  none failed), with our own checks passed. Detailed routing started at
+  +0.094 ns extracted (release 1.0: -0.308 ns), and the registers of
+  `u_select` keep 1.863 ns of setup.
+- Signed off: the change order as a metal-only revision, `SIGNOFF PASS
+  csd_eco` (29 passed, none failed), with its own checks passed. It added,
+  removed, resized and moved no cell (goals of 0), changed no base layer,
+  and used 178 cells of its set (taps and diodes included), leaving 61 and
+  the 66 general clusters for later fixes.
+- Open: the rule's range (`dominance_range` in `signoff/pending`), as in
+  release 1.0. Because this row is open, `signoff run --release` was not
+  run.
+- The lock check is N/A in a fresh clone, as for release 1.0. It was run
+  on its own in the working repository at the same commit, and passes.
 
-| figure | base revision | change order |
-|---|---|---|
-| setup, func at slow | +0.091 ns | +0.090 ns, the same base path |
-| hold, worst corner | +0.049 ns (fast) | +0.049 ns (fast) |
-| burst, turnaround | 6,344 and 3 cycles | 6,344 and 3 cycles |
-| DRC | 0 markers, every deck (8,266 s) | 0 markers (7,200 s) |
-| LVS | passes | passes |
-| static IR drop | 0.16% VDD, 0.19% VSS | 0.16%, 0.19% |
-| cells added, removed, resized, moved | | 0, 0, 0, 0 (386 nets rerouted) |
-| scan | 8 chains, 7,232 flops | the same chains |
-| cell area | 1,184,736 um2 | the same cells |
-| power on the bench's workload | 52.3 mW | 52.6 mW |
+## Targets and results of release 1.1
 
-## Targets and results of release 1.0
-
-Every figure below comes from run 18 at commit `d964e9e`: the sign-off
+Every figure below comes from run 23 at commit `4676fb8`: the sign-off
 command's reports (`build/signoff/csd` and `build/signoff/csd_eco`), at the
 slow corner with maximum RC for setup and at every corner for hold, and our
-own checks on the same databases.
+own checks on the same databases. Release 1.0's figures are in
+`runs/release_1.0.rst`.
 
 | target | limit | base revision | change order | from |
 |---|---|---|---|---|
-| main clock | 122.88 MHz (8.138 ns) | setup WNS +0.022 ns (func, slow) | +0.022 ns, on the same base path | sign-off `slack` |
-| hold | 0 at slow, typical and fast | worst +0.039 ns (func, fast) | worst +0.039 ns (func, fast) | sign-off `slack` |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS +0.091 ns (func, slow) | +0.090 ns, on the same base path | sign-off `slack` |
+| hold | 0 at slow, typical and fast | worst +0.049 ns (func, fast) | worst +0.049 ns (func, fast) | sign-off `slack` |
 | worst burst | 6,600 cycles | 6,344 cycles | 6,344 cycles | bench, `FIGURE burst_cycles` |
 | iteration turnaround | 9 cycles | 3 cycles | 3 cycles | bench, `FIGURE turnaround_cycles` |
 | size | 1.5 x 62,000 synthesized cells | 120,126 cells (59,570 without buffers and ties) | 120,012 (59,639) | sign-off `size` |
 | die area | at most 3,493,000 um2 | 3,492,923 um2 | 3,492,923 um2 | sign-off `goals` |
 | starting utilization | 53%, about 1.6:1 | 52.9%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | same outline | `make check-floorplan` |
-| SRAM clock ahead of capture registers | every port | every port | clock tree frozen | `make check-clocks`, `make eco-frozen` |
-| u_select leaves and reserve | at most 6 sinks, 0.5 ns | 6 sinks, 0.954 ns | clock nets at most 8 sinks | `make check-clocks`, `make eco-frozen` |
-| cells added, moved | 150, 200 | | 140, 0 | sign-off `goals` |
-| frozen cells, clock tree, macros | unchanged | | unchanged | sign-off `frozen`, `make eco-frozen` |
+| SRAM clock ahead of capture registers | every port | every port | clock tree frozen | `make check-clocks`, sign-off `frozen` |
+| u_select leaves and reserve | at most 8 sinks, 0.5 ns | 6 sinks, 1.863 ns | clock nets at most 8 sinks, 0.273 ns on the registers of `u_select` | `make check-clocks`, `make eco-frozen`, `make eco` (final stage) |
+| cells added, removed, resized, moved | 0 (metal-only) | | 0, 0, 0, 0 (386 nets routed again) | sign-off `goals` |
+| base layers, placement, clock tree, ports, pins, outline | unchanged | | unchanged | sign-off `frozen` |
+| connections outside `u_select` and the spares | unchanged | | 237,371 pins, 0 changed | `make eco-frozen` |
+| spare cells | change-order set, clusters within about 150 um | 239 cells in the set, 66 clusters, farthest cell 151.9 um | 178 of the set used, clusters untouched | `make check-spares`, `make eco-frozen` |
 | routing | no overflow, no DRC marker | 0 router violations | 0 | sign-off `routing` |
 | antennas | none | none | none | sign-off `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | met at every corner | sign-off `electrical` |
-| static IR drop | 3% per rail | 0.12% VDD, 0.16% VSS (TopMetal2 assumed at 100 um) | 0.13%, 0.16% | sign-off `ir` |
+| static IR drop | 3% per rail | 0.16% VDD, 0.19% VSS (TopMetal2 assumed at 100 um) | 0.16%, 0.19% | sign-off `ir` |
 | LVS | layout matches | passes | passes | sign-off `lvs` |
-| DRC | no violation | none, every deck (5,691 s) | none (6,685 s) | sign-off `drc` |
+| DRC | no violation | none, every deck (7,162 s) | none (8,176 s) | sign-off `drc` |
 | rtl, equivalence, gate simulation | pass | pass | pass, against the patched RTL | sign-off `rtl`, `equiv`, `gatesim` |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | 99.5% and 99.1% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 95% | 90% and 95% | sign-off `mutants` |
-| scan | every chain shifts | 8 chains, 7,074 flops | 8 chains, 7,094 flops | `make scan-shift`, `make eco-scan-shift` |
-| power | none set | 48.5 mW on the bench's workload | 48.9 mW | sign-off `power` |
+| scan | every chain shifts | 8 chains, 7,232 flops (158 spare) | the same chains | `make scan-shift`, `make eco-scan-shift` |
+| power | none set | 52.3 mW on the bench's workload | 52.6 mW | sign-off `power` |
 
 The surviving mutants (all 9, 23 and 27, control 104 in the base and 105 in
 the change order, the same capture-enable change) keep every port equal to
@@ -178,9 +171,9 @@ that the command's `[frozen]` table cannot: no connection change outside
 `u_select` and the spares, clock nets of at most 8 sinks, and the spares used
 and left; its self-test; and the scan shift of its netlist). Stage by stage: `make
 synth`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, all under
-`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 18
-the base flow took 1 hour 34 minutes on 8 threads (an hour to detailed
-routing, the rest in the ECO rounds), the change order 44 minutes on 4, and
-each revision's sign-off about two hours, most of it in two DRC decks (front
-end and latch-up) that run on one thread. The two sign-offs run side by side,
-so the whole `make signoff` took 4 hours 18 minutes.
+`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 23
+(release 1.1) the base flow took 1 hour 15 minutes on 8 threads, the change
+order 43 minutes on 4, and each revision's sign-off about two hours, most of
+it in two DRC decks (front end and latch-up) that run on one thread. The two
+sign-offs run side by side, so the whole `make signoff` took 4 hours 24
+minutes.
