@@ -71,3 +71,16 @@ max = 9
 [[goal]]
 figure = "die_area_um2"
 max = 3493000
+
+# POWER
+# Traffic of the bench's workload run: first input beat at 44,877 ns, last result beat at 359,451 ns
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+from_ns = 45000
+to_ns = 359000
+
+[[goal]]
+figure = "power_mw"
+max = 52.0
