@@ -114,12 +114,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco2_slow.spef flow/eco.tcl $(CONSTRAIN
 	ECO_MODE=targeted SKEW_TARGET=$(FINAL_SKEW_TARGET) ECO_IN=8_eco2 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco.log
 
-# Nets that the sign-off DRC marks and the router does not check are routed again.
-$(FLOW_BUILD)/8_drc.odb: $(FLOW_BUILD)/8_eco.odb flow/setup.tcl flow/drc_fix.tcl
-	$(OPENROAD) flow/drc_fix.tcl > $(FLOW_BUILD)/logs/8_drc.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_drc.log; exit 1; }
-	grep '^drc:' $(FLOW_BUILD)/logs/8_drc.log
-
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_drc.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/setup.tcl flow/final.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/9_final.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/9_final.log; exit 1; }
 	grep '^final:' $(FLOW_BUILD)/logs/9_final.log
 

@@ -1,9 +1,9 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 
-# Both revisions end here: the base from its DRC stage, the change order from its ECO stage.
+# Both revisions end here from their last ECO stage.
 set dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/csd"}]
-set stage [expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "8_drc"}]
+set stage [expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "8_eco"}]
 if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $::env(ECO_THREADS)
 }

@@ -84,8 +84,8 @@ DRC ran every deck of the kit and took 7,162 s on the base revision and
 8,176 s on the change order, most of it in the latch-up deck, with the two
 side by side. The change order's ``frozen`` check passed every item (ports,
 clock tree, placement, base layers, pins, pin order, outline), with its
-``layers`` set to Metal1 to Metal5 and Via1 to Via4, and the goals'
-figures were::
+``layers`` naming TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers
+above Metal5 that the change may not touch, and the goals' figures were::
 
     cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=386
 
@@ -225,4 +225,5 @@ What stays open
   than in the base revision.
 - ``flow/drc_fix.tcl`` lists one net of an older netlist (``_071369_``),
   which it reports as absent and leaves out; the sign-off DRC found no
-  marker.
+  marker. (After this release the stage was dropped, because its list named
+  no net of any later netlist.)
