@@ -205,7 +205,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck prove ci power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
+.PHONY: model-test cases bench early xcheck prove ci load-rates power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -232,6 +232,10 @@ prove:
 	@echo "prove: coefficient saturation equal on every product, and the widened proof fails"
 
 ci: model-test prove xcheck bench flow-ci early
+
+# Load rate of every register group under the workload's traffic, for the power account.
+load-rates:
+	$(PYTHON) scripts/load_rates.py --build build/load_rates --netlist $(FLOW_BUILD)/9_final.v build/load_rates/load_rates.tsv
 
 # Clock tree targets that the sign-off command does not measure, on the final database.
 check-clocks: $(FLOW_BUILD)/9_final.odb
