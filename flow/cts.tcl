@@ -25,16 +25,20 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# Liberty's fanout limit of 8 binds the tree as well. Leaves take at most 6 sinks, which
-# leaves room for the spare flops that join leaves beside them.
+# Leaves take up to 8 sinks, Liberty's fanout limit. The spare flops are clocked from
+# placement on, so no sink joins a leaf later. With the clock wire values below, a buffer
+# every 200 um holds the slew, and the free registers come 0.5 ns earlier than with one
+# every 100 um. Dummy loads are left out, because the leaf sizes below change the loads
+# they were chosen to even out. They drew 1.4 mW at the typical corner.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
-  -sink_clustering_size 6 \
+  -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 200 \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # Each SRAM port joins the tree two buffers above the leaf of most of its capture registers,
@@ -144,6 +148,112 @@ read_flow_constraints
 # 0.27 ns later against them than the routed tree has them, so the balance below left the
 # 628 registers of u_corr's data gate 0.2 ns early.
 set_wire_rc -clock -resistance 6.0E-04 -capacitance 1.6E-04
+estimate_parasitics -placement
+
+# CLOCK BUFFER SIZES
+# Leaf buffers, which drive registers only, take the smallest size whose sinks see at most
+# 0.15 ns of slew at the slow corner, which holds the typical corner near 0.12 ns. Trunk
+# buffers, which include the drivers of the clock gates and of the SRAM clock pins, go no
+# smaller than sg13g2_buf_8 and grow where their loads miss the same target. Sized by slew
+# alone, the trunk came out mostly sg13g2_buf_1 and sg13g2_buf_2 and doubled the insertion
+# delay of the free registers.
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_target 0.15
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc resize_for_slew {inst sizes} {
+  global slew_target
+  set net [[$inst findITerm X] getNet]
+  foreach master $sizes {
+    replace_cell [get_cells [$inst getName]] $master
+    if {[load_slew $net] <= $slew_target} {
+      break
+    }
+  }
+}
+
+set leaves {}
+set trunk {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match delaybuf* $name]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  lappend [expr {$leaf ? "leaves" : "trunk"}] $inst
+}
+foreach inst $leaves {
+  resize_for_slew $inst $clock_sizes
+}
+set floor [lsearch $clock_sizes sg13g2_buf_8]
+foreach inst $trunk {
+  set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+  if {$size > $floor || [load_slew [[$inst findITerm X] getNet]] > $slew_target} {
+    resize_for_slew $inst [lrange $clock_sizes [expr {min($size, $floor)}] end]
+  }
+}
+
+# A resized cell loses the wire load of the net at its input until the next estimate, so
+# the slews are checked again on fresh parasitics.
+estimate_parasitics -placement
+set grown 0
+foreach inst [concat $leaves $trunk] {
+  if {[load_slew [[$inst findITerm X] getNet]] > $slew_target} {
+    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    resize_for_slew $inst [lrange $clock_sizes $size end]
+    incr grown
+  }
+}
+set counts {}
+foreach inst $leaves {
+  dict incr counts [[$inst getMaster] getName]
+}
+set trunk_counts {}
+foreach inst $trunk {
+  dict incr trunk_counts [[$inst getMaster] getName]
+}
+puts "cts: [llength $leaves] leaf buffers sized, $counts, trunk $trunk_counts, $grown grown on fresh parasitics"
+
+# DELAY BUFFERS
+# The tree builder pads early clock gates with chains of its root buffer (sg13g2_buf_16), at
+# the full clock rate. Past the first buffer of each chain they become sg13g2_buf_8, 7 ps
+# faster each at two thirds of the power, and the gate balance below pads the gates that
+# come out early. The first buffer keeps its size, because a lighter input pin there speeds up the
+# gate tree above it and every gate beside the chain (0.37 ns for u_corr's data gate).
+set delay_master sg13g2_buf_8
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} {
+    replace_cell [get_cells [$inst getName]] $delay_master
+    incr swapped
+  }
+}
+puts "cts: $swapped delay buffers past the chain heads made $delay_master"
+
+detailed_placement
 estimate_parasitics -placement
 
 # GATED BRANCHES
