@@ -266,7 +266,9 @@ metal-only change through it, and the plan was then fixed.
        ``cells_moved``. That no connection outside ``u_select`` and its
        spares changes is our own check (``make eco-frozen``).
      - The change order's sign-off figures, and the own check seen to fail
-       on a planted connection change.
+       on a planted connection change. The ``layers`` key names the layers
+       that the command holds unchanged, so it lists TopVia1 to TopMetal2;
+       with Metal1 to Metal5 listed, ``frozen`` failed on every layer.
    * - M4
      - A synthesis of the whole patched ``u_select`` differs from the base by
        over a thousand gates with no change of function (1,115 added, 828
@@ -289,3 +291,73 @@ metal-only change through it, and the plan was then fixed.
        clock with its chain's.
      - The spare check, seen to fail on a flop planted in the other clock's
        chain, and the scan shift through every chain of both revisions.
+
+Power-recovery review
+---------------------
+
+The plan for release 1.2 cuts the power under traffic by 15% with every
+other target of release 1.1 held. It was reviewed against the requirements,
+the records of release 1.1 and the RTL of the statistic unit, by working the
+power changes through the change order, the clock tree and the measurement,
+and the plan was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``entry_value`` comes from ``product`` and ``round3``, ``entry_write``
+       from ``op3``, ``tag3`` and ``stat_mask``. Gated, they would launch up
+       to 0.3 ns late (gated branches landed 0.147 ns late in run 15) on the
+       copy path, which met by +0.035 ns on run 20 and which the base never
+       times, because the taps' outputs are open. The miss would first show
+       in the metal-only stage, where nothing can be sized. ``eco/rtl.patch``
+       also edits ``csd_stat.sv``.
+     - high
+     - The launching registers of the tapped nets stay on free leaves, and
+       the part of ``csd_stat`` that the patch edits keeps its RTL. The
+       metal-only trials run on the final base before it is accepted.
+     - The change order's slack on the copy path in its trial and sign-off;
+       the clock check listing the launch registers' leaves.
+   * - P2
+     - In run 20 the change's rerouted wires added 0.095 ns to the untouched
+       path ``u_stat.d_last[29]`` to ``u_stat.divisor[12]``. A path sized
+       down to the repair margin of 0.05 ns would end near -0.03 ns in the
+       change order, and a metal-only revision cannot size it back.
+     - high
+     - No down-sizing in the statistic unit, the ``u_select`` region or on
+       paths that the change's rerouted nets pass, which keep at least
+       0.15 ns. The routed metal-only trial is repeated after the last
+       sizing round.
+     - The change order's setup at sign-off and the routed trial in the
+       base's run record.
+   * - P3
+     - With no window, ``power_mw`` is the energy of the whole workload run
+       over its length, a quarter of which is AHB table traffic with the
+       engine idle. A saving that applies only while idle would count a
+       third as much as one under traffic, and the ranking of groups by
+       load rate would be skewed the same way.
+     - medium
+     - The locked limits set the power window from 45,000 to 359,000 ns
+       (first input beat at 44,877 ns, last result beat at 359,451 ns) and
+       the goal applies to it.
+     - ``workload_ns`` of 314,000 in each sign-off, and release 1.1 measured
+       on the same window in ``runs/power_account.rst``.
+   * - P4
+     - Every SRAM enable already fires only on a used access, and the lanes
+       already hold their operands outside sweeps. The statistic unit's
+       multiplier loads ``energy0 + energy1`` into its operand in every
+       cycle without an operation, so its product and pipeline switch for
+       nothing in most sweep cycles.
+     - medium
+     - The SRAM and lane-operand levers are dropped. The statistic unit's
+       operand registers load only with an operation, without gating the
+       launch registers of P1, and the account shows the chosen levers
+       reaching the cut before the RTL changes.
+     - The account's tables by unit and class before and after, each with
+       the run that gave it.
