@@ -205,7 +205,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck prove ci load-rates power-sources check-clocks signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
+.PHONY: model-test cases bench early xcheck prove ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -271,7 +271,12 @@ check-spares-selftest: $(FLOW_BUILD)/9_final.odb
 	CHECK_DB=$(FLOW_BUILD)/spare_fault/9_final.odb $(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/logs/check_spares_fault.log 2>&1; test $$? -ne 0
 	grep '^spares: chain of .* FAIL .* on clk, in chain 7 (scan_in\[7\]) of hclk' $(FLOW_BUILD)/logs/check_spares_fault.log
 
-own-checks: xcheck check-floorplan check-clocks scan-shift check-spares check-spares-selftest
+# The launch check must fail when the statistic unit's gated entries are named as launch registers.
+check-clocks-selftest: $(FLOW_BUILD)/9_final.odb
+	LAUNCH_REGISTERS='u_stat.g_energy*' CHECK_DB=$(FLOW_BUILD)/9_final.odb CHECK_SPEF=$(FLOW_BUILD)/9_final.spef $(OPENROAD) scripts/check_clocks.tcl > $(FLOW_BUILD)/logs/check_clocks_fault.log 2>&1; test $$? -ne 0
+	grep '^clocks: tapped nets launched from free leaves .*FAIL' $(FLOW_BUILD)/logs/check_clocks_fault.log
+
+own-checks: xcheck check-floorplan check-clocks check-clocks-selftest scan-shift check-spares check-spares-selftest
 
 # The full sign-off of both revisions: every stage to GDS, the command in both modes, then
 # our own checks, the views and each SPEF view against sign-off's parasitics. The change

@@ -95,6 +95,87 @@ foreach corner {slow} {
   }
 }
 
+# GATED BRANCHES
+# The clock gate above a register, or free when the path to the root has none.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [$cell getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dly)} $master]} {
+      return free
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return free
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [get_pins [$inst getName]/CLK]
+  if {[get_property [lindex [get_property $clock_pin clocks] 0] full_name] ne "clk"} {
+    continue
+  }
+  dict lappend branches [clock_gate_of $inst] [get_property $clock_pin arrival_max_rise]
+}
+set free_median [median [dict get $branches free]]
+set earliest 0.0
+set latest 0.0
+foreach gate [lsort [dict keys $branches]] {
+  if {$gate eq "free"} {
+    continue
+  }
+  set arrivals [dict get $branches $gate]
+  set offset [expr {[median $arrivals] - $free_median}]
+  set earliest [expr {min($earliest, $offset)}]
+  set latest [expr {max($latest, $offset)}]
+  puts [format "clocks: gated branch %-52s %4d registers, %+.3f ns from the free registers" $gate [llength $arrivals] $offset]
+}
+puts [format "clocks: %d gated branches from %+.3f to %+.3f ns of the free registers at %.3f ns (slow)" \
+  [expr {[dict size $branches] - 1}] $earliest $latest $free_median]
+
+# LAUNCH REGISTERS OF THE TAPPED NETS
+# The change order's copy path starts at these registers and is timed only once the change
+# order connects the taps, so they stay on free leaves. LAUNCH_REGISTERS can name others.
+set launch_patterns {u_stat.product* u_stat.round3* u_stat.op3* u_stat.tag3* u_stat.stat_mask*}
+if {[info exists ::env(LAUNCH_REGISTERS)]} {
+  set launch_patterns $::env(LAUNCH_REGISTERS)
+}
+set launch 0
+set launch_gated {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pattern $launch_patterns {
+    if {[string match $pattern $name]} {
+      incr launch
+      if {[clock_gate_of $inst] ne "free"} {
+        lappend launch_gated $name
+      }
+      break
+    }
+  }
+}
+check "tapped nets launched from free leaves" [expr {$launch > 0 && [llength $launch_gated] == 0}] \
+  "($launch registers, [llength $launch_gated] gated[expr {[llength $launch_gated] ? ", first [lindex $launch_gated 0]" : ""}])"
+
 # PORT REGISTERS
 # The registers that an input port group reaches through at most depth combinational cells.
 # Buffers do not count, since repair adds them (run 20 put three on res_ready's way).
