@@ -205,7 +205,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck prove ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
+.PHONY: model-test cases bench early xcheck prove prove-lane ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -230,6 +230,20 @@ prove:
 	yosys -q -s tests/formal/coef_saturation.ys > build/prove.log 2>&1 || { cat build/prove.log; exit 1; }
 	! yosys -q -s tests/formal/coef_saturation_overflow.ys > build/prove_overflow.log 2>&1
 	@echo "prove: coefficient saturation equal on every product, and the widened proof fails"
+
+# The lane's write queue as a ring against the shift register of release 1.1, at the lane's
+# outputs, by k-induction. The proof must fail, with a trace, on a copy whose pointer skips
+# the last entry.
+LANE_RELEASE = 4676fb8
+prove-lane:
+	@mkdir -p build/prove_lane
+	git show $(LANE_RELEASE):rtl/csd_lane.sv | sed 's/^module csd_lane /module csd_lane_release /' > build/prove_lane/csd_lane_release.sv
+	sed 's/(DEPTH - 1))/(DEPTH - 2))/' rtl/csd_lane.sv > build/prove_lane/csd_lane_skip.sv
+	! cmp -s rtl/csd_lane.sv build/prove_lane/csd_lane_skip.sv
+	sby -f -d build/prove_lane/ring tests/formal/lane_queue.sby ring > build/prove_lane/ring.log 2>&1 || { tail -n 30 build/prove_lane/ring.log; exit 1; }
+	! sby -f -d build/prove_lane/skip tests/formal/lane_queue.sby skip > build/prove_lane/skip.log 2>&1
+	grep -q 'DONE (FAIL' build/prove_lane/skip.log
+	@echo "prove-lane: the ring equals release 1.1's queue at every output, and the skipping pointer fails"
 
 ci: model-test prove xcheck bench flow-ci early
 

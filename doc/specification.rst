@@ -468,6 +468,19 @@ test, and is listed here with it.
   is unchanged: ``make prove`` shows the old and new expressions equal for
   every value that a 16-bit column times a 17-bit mantissa can reach, and the
   cycle schedule is the same.
+- The lane's write queue is a ring of 13 entries with a write pointer, in
+  place of a shift register, and each entry loads through a clock gate of its
+  own. The power record of releases 1.0 and 1.1 (``runs/power_account.rst``)
+  found the queue's 499 flops loading in 97% of the workload's cycles, about
+  3.8 mW, although each result is written once and read once. The pointer
+  steps on every edge of the lane's data clock, so the entry under it holds
+  the result of 13 edges ago, which is read and then overwritten. Port B
+  carries the same enable, write and address in every cycle, and the same
+  data from the 13th data clock edge after reset, before which it never
+  writes. The cycle schedule is the same. ``make prove-lane`` proves the
+  lane equal to release 1.1's at its outputs by k-induction, with an invariant
+  that ties each shift stage to the ring entry that many places behind the
+  pointer, and must fail on a copy whose pointer skips an entry.
 
 At 53% starting utilization the frozen RTL gives a core of 2,337.12 x
 1,459.08 um (1.60:1) at (10.08, 11.34) in a die of 2,357.28 x 1,481.76 um.

@@ -155,11 +155,14 @@ module csd_lane #(
   end
 
   // DATA CLOCK
+  logic data_enable;
   logic data_clk;
+
+  assign data_enable = sweep_valid | (|stage_valid) | (|queue_valid);
 
   csd_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (sweep_valid | (|stage_valid) | (|queue_valid)),
+    .enable    (data_enable),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
@@ -306,25 +309,49 @@ module csd_lane #(
   end
 
   // WRITE QUEUE
-  logic [DEPTH:1][31:0] queue_data;
-  logic [DEPTH:1][8:0]  queue_addr;
-  logic [DEPTH:1]       queue_field;
+  // The queue is a ring whose pointer steps on every data clock edge, so the entry under the
+  // pointer holds the result of DEPTH edges ago. It is read, and overwritten at the next edge.
+  // Each entry has a gate of its own and loads once in DEPTH edges.
+  logic [3:0]             queue_pointer;
+  logic [DEPTH-1:0][31:0] queue_data;
+  logic [DEPTH-1:0][8:0]  queue_addr;
+  logic [DEPTH-1:0]       queue_field;
 
-  always_ff @(posedge data_clk) begin
-    queue_data  <= {queue_data[DEPTH-1:1], result};
-    queue_addr  <= {queue_addr[DEPTH-1:1], {stage_code[5], stage_symbol[5]}};
-    queue_field <= {queue_field[DEPTH-1:1], stage_field[5]};
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n)
+      queue_pointer <= 4'd0;
+    else if (queue_pointer == 4'(DEPTH - 1))
+      queue_pointer <= 4'd0;
+    else
+      queue_pointer <= queue_pointer + 4'd1;
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue_entry
+    logic entry_clk;
+
+    csd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (data_enable & (queue_pointer == 4'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data[e]  <= result;
+      queue_addr[e]  <= {stage_code[5], stage_symbol[5]};
+      queue_field[e] <= stage_field[5];
+    end
   end
 
   // WRITE PORTS
   for (genvar f = 0; f < FIELDS; f++) begin : g_write
     logic write_here;
 
-    assign write_here = queue_valid[DEPTH] & (queue_field[DEPTH] == 1'(f));
+    assign write_here = queue_valid[DEPTH] & (queue_field[queue_pointer] == 1'(f));
     assign b_en[f]    = write_here | fetch_run;
     assign b_write[f] = write_here;
-    assign b_addr[f]  = write_here ? queue_addr[DEPTH] : {pivot_code, fetch_word_b};
-    assign b_wdata[f] = queue_data[DEPTH];
+    assign b_addr[f]  = write_here ? queue_addr[queue_pointer] : {pivot_code, fetch_word_b};
+    assign b_wdata[f] = queue_data[queue_pointer];
   end
 
 endmodule
