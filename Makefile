@@ -205,7 +205,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck prove prove-lane ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
+.PHONY: model-test cases bench early xcheck prove prove-lane prove-power ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -244,6 +244,41 @@ prove-lane:
 	! sby -f -d build/prove_lane/skip tests/formal/lane_queue.sby skip > build/prove_lane/skip.log 2>&1
 	grep -q 'DONE (FAIL' build/prove_lane/skip.log
 	@echo "prove-lane: the ring equals release 1.1's queue at every output, and the skipping pointer fails"
+
+# Release 1.1's RTL against the clock gates and held operands of the power changes, with
+# every gate proved as an enable in functional mode. Each proof must then fail once on a
+# copy of the current RTL with one wrong gate enable.
+POWER_BASE = 4676fb8
+POWER_PROOFS = sram_2p512 sram_2p256 sram_1p512 corr stat top
+FORMAL = build/formal
+
+# $(call power_fault,proof,fault name,file,sed script,description)
+define power_fault
+	sed '$(4)' rtl/$(3) > $(FORMAL)/gate/$(3)
+	! cmp -s rtl/$(3) $(FORMAL)/gate/$(3)
+	! yosys -q -s tests/formal/power_$(1).ys > $(FORMAL)/$(2).log 2>&1
+	grep -q 'proof did fail\|unproven $$equiv' $(FORMAL)/$(2).log
+	cp rtl/$(3) $(FORMAL)/gate/$(3)
+	@echo "prove-power: $(1) fails with $(5)"
+endef
+
+prove-power:
+	rm -rf $(FORMAL)
+	mkdir -p $(FORMAL)/gold $(FORMAL)/gate
+	for file in $(notdir $(wildcard rtl/*.sv)); do git show $(POWER_BASE):rtl/$$file > $(FORMAL)/gold/$$file || exit 1; done
+	sed 's/^module csd_stat (/module csd_stat_gold (/' $(FORMAL)/gold/csd_stat.sv > $(FORMAL)/gold/csd_stat_gold.sv
+	cp rtl/*.sv $(FORMAL)/gate/
+	for proof in $(POWER_PROOFS); do \
+	  yosys -q -s tests/formal/power_$$proof.ys > $(FORMAL)/$$proof.log 2>&1 || { tail -n 30 $(FORMAL)/$$proof.log; echo "prove-power: $$proof FAIL"; exit 1; }; \
+	  echo "prove-power: $$proof equal"; \
+	done
+	$(call power_fault,sram_2p512,sram_2p512_fault,csd_sram_2p512.sv,s/(a_read_q)/(a_en)/,port A captured on the read enable)
+	$(call power_fault,sram_2p256,sram_2p256_fault,csd_sram_2p256.sv,s/(b_read_q)/(b_en)/,port B captured on the read enable)
+	$(call power_fault,sram_1p512,sram_1p512_fault,csd_sram_1p512.sv,s/(read_q)/(en)/,the capture on the read enable)
+	$(call power_fault,corr,corr_fault,csd_corr.sv,s/(busy & (coef_op != OP_COLUMN))/(coef_op != OP_COLUMN)/,busy dropped from the entry operands' gate)
+	$(call power_fault,stat,stat_sum_fault,csd_stat.sv,s/ | (stage_valid\[4\] & ~stage_final\[4\])//,the accumulation dropped from the running sum's gate)
+	$(call power_fault,stat,stat_partial_fault,csd_stat.sv,s/(op1 != MUL_NONE)/(op1 == MUL_NORM)/,partial products held outside normalizations)
+	$(call power_fault,top,top_fault,csd.sv,s/\.scan_en (scan_en)/.scan_en (test_mode)/,the memory gates opened by test_mode)
 
 ci: model-test prove xcheck bench flow-ci early
 

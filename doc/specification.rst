@@ -481,6 +481,37 @@ test, and is listed here with it.
   lane equal to release 1.1's at its outputs by k-induction, with an invariant
   that ties each shift stage to the ring entry that many places behind the
   pointer, and must fail on a copy whose pointer skips an entry.
+- The statistic unit's operands load only when an operation is issued, and
+  its partial products only when ``op1`` holds one, through two clock gates.
+  In release 1.1 the operands took ``energy0 + energy1`` in every idle cycle,
+  so the multiplier and its pipeline switched for nothing (review item P4,
+  about 1.0 mW in the power record, ``runs/power_account.rst``). The product
+  is stale in idle cycles, in which no register reads it. ``make
+  prove-power`` shows every port and register equal to release 1.1's by
+  induction, with operands, partial products and product equal whenever
+  their stage holds an operation. ``product``, ``round1`` to ``round3``,
+  ``op1`` to ``op3``, ``tag1`` to ``tag3`` and ``stat_mask`` keep their free
+  clock, because they launch the nets that the change order taps (P1).
+- Twelve register groups of the statistic unit (408 flops) load through clock
+  gates of their own in place of hold multiplexers on free leaves: the
+  normalized energy, ``weighted_last``, ``thr_sum``, ``hold_partial``,
+  ``hold_side``, ``sum_earlier``, ``d_last`` with ``q_last``, the four groups
+  of the reciprocal and ``result_noise``. The power record finds them
+  loading in under 2.2% of the traffic's cycles. ``make prove-power`` shows
+  the unit equal to release 1.1's.
+- The correlation unit's pivot reciprocal, row-head word, entry operands,
+  divisor and quotient (122 flops, loading in 0.14% to 36% of cycles) load
+  through five clock gates, from the power record's rate table. ``make
+  prove-power`` shows the unit equal to release 1.1's.
+- Every memory wrapper gates its read-data capture with one clock gate per
+  port, enabled by the registered read, and takes ``scan_en`` for the gates'
+  scan override. The power record finds the 352 capture flops loading in 1%
+  to 28% of cycles. ``make prove-power`` shows each wrapper, and the top
+  level with its wrappers, equal to release 1.1's.
+
+The proofs hold in functional mode, with each clock gate modeled as a latch
+and an AND gate and turned into an enable. Each proof must fail once on a copy
+with one wrong gate enable.
 
 At 53% starting utilization the frozen RTL gives a core of 2,337.12 x
 1,459.08 um (1.60:1) at (10.08, 11.34) in a die of 2,357.28 x 1,481.76 um.

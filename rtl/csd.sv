@@ -153,12 +153,13 @@ module csd #(
   );
 
   csd_sram_1p512 u_thr (
-    .clk   (clk),
-    .en    (thr_en),
-    .write (thr_write),
-    .addr  (thr_addr),
-    .wdata (thr_wdata),
-    .rdata (thr_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (thr_en),
+    .write   (thr_write),
+    .addr    (thr_addr),
+    .wdata   (thr_wdata),
+    .rdata   (thr_rdata)
   );
 
   // RESIDUAL MEMORIES
@@ -190,6 +191,7 @@ module csd #(
 
   csd_sram_2p512 u_res_f0_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (active_bank ? load_en[0] : lane_a_en[0]),
     .a_write (active_bank),
     .a_addr  (active_bank ? load_addr[0] : lane_a_addr[0]),
@@ -204,6 +206,7 @@ module csd #(
 
   csd_sram_2p512 u_res_f0_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (active_bank ? lane_a_en[0] : load_en[0]),
     .a_write (~active_bank),
     .a_addr  (active_bank ? lane_a_addr[0] : load_addr[0]),
@@ -218,6 +221,7 @@ module csd #(
 
   csd_sram_2p512 u_res_f1_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (active_bank ? load_en[1] : lane_a_en[1]),
     .a_write (active_bank),
     .a_addr  (active_bank ? load_addr[1] : lane_a_addr[1]),
@@ -232,6 +236,7 @@ module csd #(
 
   csd_sram_2p512 u_res_f1_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (active_bank ? lane_a_en[1] : load_en[1]),
     .a_write (~active_bank),
     .a_addr  (active_bank ? lane_a_addr[1] : load_addr[1]),
@@ -260,6 +265,7 @@ module csd #(
 
   csd_sram_2p256 u_corr_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (active_bank ? sh_cm_en : corr_a_en),
     .a_write (active_bank),
     .a_addr  (active_bank ? sh_cm_addr_a : corr_a_addr),
@@ -274,6 +280,7 @@ module csd #(
 
   csd_sram_2p256 u_corr_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (active_bank ? corr_a_en : sh_cm_en),
     .a_write (~active_bank),
     .a_addr  (active_bank ? corr_a_addr : sh_cm_addr_a),

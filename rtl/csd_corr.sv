@@ -243,12 +243,18 @@ module csd_corr (
   // PIVOT RECIPROCAL
   logic [15:0] pivot_mantissa;
   logic [3:0]  pivot_length;
+  logic        pivot_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pivot_mantissa <= mantissa[pivot_code];
-      pivot_length   <= bit_length(schur[pivot_code]);
-    end
+  csd_clock_gate u_pivot_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    pivot_mantissa <= mantissa[pivot_code];
+    pivot_length   <= bit_length(schur[pivot_code]);
   end
 
   // COEFFICIENT STAGE 1
@@ -277,8 +283,20 @@ module csd_corr (
     scaled_im   <= column_im * $signed({1'b0, pivot_mantissa});
     column_word <= read_word;
     coef_code   <= read_code[2];
-    if (head_pipe[2])
-      row_word <= read_word;
+  end
+
+  // busy is always set with head_pipe[2], so the gate leaves it out.
+  logic row_clk;
+
+  csd_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (head_pipe[2]),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_word <= read_word;
   end
 
   // COEFFICIENT STAGE 2
@@ -335,10 +353,22 @@ module csd_corr (
     end else begin
       operand_g      <= row_word;
       operand_a      <= coefficient[read_code[2]];
-      operand_x      <= read_word;
-      operand_row    <= read_row[2];
       operand_column <= read_code[2];
     end
+  end
+
+  logic entry_operand_clk;
+
+  csd_clock_gate u_entry_operand_gate (
+    .clk       (clk),
+    .enable    (busy & (coef_op != OP_COLUMN)),
+    .scan_en   (scan_en),
+    .gated_clk (entry_operand_clk)
+  );
+
+  always_ff @(posedge entry_operand_clk) begin
+    operand_x   <= read_word;
+    operand_row <= read_row[2];
   end
 
   // COEFFICIENT FILE
@@ -528,14 +558,38 @@ module csd_corr (
   always_ff @(posedge data_clk) begin
     if (!divide_run) begin
       divide_step <= 4'd0;
-      divide_code <= next_pending;
-      divisor     <= 15'(schur[next_pending] << (4'd15 - next_length));
       remainder   <= 16'h3fff;
     end else begin
       divide_step <= divide_step + 4'd1;
       remainder   <= step_remainder;
-      quotient    <= {quotient[13:0], ~trial[16]};
     end
+  end
+
+  // busy is always set with divide_run, so the quotient's gate leaves it out.
+  logic divisor_clk;
+  logic quotient_clk;
+
+  csd_clock_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (busy & ~divide_run),
+    .scan_en   (scan_en),
+    .gated_clk (divisor_clk)
+  );
+
+  csd_clock_gate u_quotient_gate (
+    .clk       (clk),
+    .enable    (divide_run),
+    .scan_en   (scan_en),
+    .gated_clk (quotient_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divide_code <= next_pending;
+    divisor     <= 15'(schur[next_pending] << (4'd15 - next_length));
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= {quotient[13:0], ~trial[16]};
   end
 
   always_comb begin

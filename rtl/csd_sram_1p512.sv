@@ -1,6 +1,7 @@
 // Single-port 512x16 threshold memory with a read-data capture register.
 module csd_sram_1p512 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -10,6 +11,7 @@ module csd_sram_1p512 (
 
   logic [15:0] dout;
   logic        read_q;
+  logic        read_clk;
 
   // BIST off, delay trim at its datasheet setting
   RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
@@ -37,9 +39,15 @@ module csd_sram_1p512 (
     read_q <= en & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q)
-      rdata <= dout;
+  csd_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (read_q),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Two-port 256x32 correlation memory with a read-data capture register on each port.
 module csd_sram_2p256 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        a_en,
   input  logic        a_write,
   input  logic [7:0]  a_addr,
@@ -17,6 +18,8 @@ module csd_sram_2p256 (
   logic [31:0] b_dout;
   logic        a_read_q;
   logic        b_read_q;
+  logic        a_read_clk;
+  logic        b_read_clk;
 
   // BIST off, delay trim at its datasheet setting
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -62,11 +65,26 @@ module csd_sram_2p256 (
     b_read_q <= b_en & ~b_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (a_read_q)
-      a_rdata <= a_dout;
-    if (b_read_q)
-      b_rdata <= b_dout;
+  csd_clock_gate u_a_gate (
+    .clk       (clk),
+    .enable    (a_read_q),
+    .scan_en   (scan_en),
+    .gated_clk (a_read_clk)
+  );
+
+  csd_clock_gate u_b_gate (
+    .clk       (clk),
+    .enable    (b_read_q),
+    .scan_en   (scan_en),
+    .gated_clk (b_read_clk)
+  );
+
+  always_ff @(posedge a_read_clk) begin
+    a_rdata <= a_dout;
+  end
+
+  always_ff @(posedge b_read_clk) begin
+    b_rdata <= b_dout;
   end
 
 endmodule

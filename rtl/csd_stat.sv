@@ -235,11 +235,37 @@ module csd_stat (
     round1       <= issue_round;
     round2       <= round1;
     round3       <= round2;
-    operand_a    <= issue_a;
-    operand_b    <= issue_b;
+    product      <= 56'(partial_low) + 56'({partial_high, 8'd0}) + rounding + noise_part;
+  end
+
+  // The operands load only for an issued operation, and the partial products only when op1
+  // holds one. The product is therefore stale whenever op3 is MUL_NONE, and every reader of
+  // it or of post_value must act only in cycles in which op3 holds an operation.
+  logic operand_clk;
+  logic partial_clk;
+
+  csd_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (issue_op != MUL_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  csd_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (op1 != MUL_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_a <= issue_a;
+    operand_b <= issue_b;
+  end
+
+  always_ff @(posedge partial_clk) begin
     partial_low  <= operand_a * operand_b[7:0];
     partial_high <= operand_a * operand_b[15:8];
-    product      <= 56'(partial_low) + 56'({partial_high, 8'd0}) + rounding + noise_part;
   end
 
   // ROUND AND SATURATE
@@ -250,13 +276,19 @@ module csd_stat (
   assign post_value = (shifted[55:32] != 24'd0) ? 32'hffffffff : shifted[31:0];
 
   // NORMALIZED ENERGY
+  logic norm_clk;
 
-  always_ff @(posedge clk) begin
-    if (op3 == MUL_NORM) begin
-      e_value <= post_value;
-      e_code  <= tag3;
-      e_final <= final3;
-    end
+  csd_clock_gate u_norm_gate (
+    .clk       (clk),
+    .enable    (op3 == MUL_NORM),
+    .scan_en   (scan_en),
+    .gated_clk (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    e_value <= post_value;
+    e_code  <= tag3;
+    e_final <= final3;
   end
 
   assign e_valid = stage_valid[4];
@@ -270,16 +302,57 @@ module csd_stat (
   logic [45:0] weighted_max;
   logic [35:0] d_pass;
 
+  logic weighted_clk;
+  logic thr_sum_clk;
+  logic hold_partial_clk;
+  logic hold_side_clk;
+
+  csd_clock_gate u_weighted_gate (
+    .clk       (clk),
+    .enable    (stage_valid[4]),
+    .scan_en   (scan_en),
+    .gated_clk (weighted_clk)
+  );
+
+  csd_clock_gate u_thr_sum_gate (
+    .clk       (clk),
+    .enable    (op3 == MUL_THR_PREVIOUS || op3 == MUL_THR_SUM),
+    .scan_en   (scan_en),
+    .gated_clk (thr_sum_clk)
+  );
+
+  csd_clock_gate u_hold_partial_gate (
+    .clk       (clk),
+    .enable    (op3 == MUL_THR_MAX),
+    .scan_en   (scan_en),
+    .gated_clk (hold_partial_clk)
+  );
+
+  csd_clock_gate u_hold_side_gate (
+    .clk       (clk),
+    .enable    (op3 == MUL_THR_SUM),
+    .scan_en   (scan_en),
+    .gated_clk (hold_side_clk)
+  );
+
   always_ff @(posedge clk) begin
     weighted_max <= 46'(q_pass) * 46'(max_value);
-    if (stage_valid[4])
-      weighted_last <= 36'(q_pass) * 36'(e_value);
-    if (op3 == MUL_THR_PREVIOUS || op3 == MUL_THR_SUM)
-      thr_sum <= product[51:0];
-    if (op3 == MUL_THR_MAX)
-      hold_partial <= {weighted_max, 8'd0} + 54'(product[47:0]);
-    if (op3 == MUL_THR_SUM)
-      hold_side <= hold_partial - 54'(product[51:0]);
+  end
+
+  always_ff @(posedge weighted_clk) begin
+    weighted_last <= 36'(q_pass) * 36'(e_value);
+  end
+
+  always_ff @(posedge thr_sum_clk) begin
+    thr_sum <= product[51:0];
+  end
+
+  always_ff @(posedge hold_partial_clk) begin
+    hold_partial <= {weighted_max, 8'd0} + 54'(product[47:0]);
+  end
+
+  always_ff @(posedge hold_side_clk) begin
+    hold_side <= hold_partial - 54'(product[51:0]);
   end
 
   assign d_pass = single ? d_last : last_wins ? sum_earlier : sum_earlier + 36'(e_value) - 36'(max_value);
@@ -296,21 +369,41 @@ module csd_stat (
 
   logic [15:0] stat_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+
+  csd_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    ((stage_valid[5] & stage_final[5]) | (stage_valid[4] & ~stage_final[4])),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n)
       sum_earlier <= 36'd0;
     else if (stage_valid[5] & stage_final[5])
       sum_earlier <= 36'd0;
-    else if (stage_valid[4] & ~stage_final[4])
+    else
       sum_earlier <= sum_earlier + 36'(e_value);
   end
 
+  logic pass_clk;
+
+  csd_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (stage_valid[5] & stage_final[5]),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    d_last <= d_pass;
+    q_last <= q_pass;
+  end
+
   always_ff @(posedge clk) begin
-    if (stage_valid[5] & stage_final[5]) begin
-      d_last    <= d_pass;
-      q_last    <= q_pass;
+    if (stage_valid[5] & stage_final[5])
       stat_mask <= candidates;
-    end
   end
 
   // RECIPROCAL OF D
@@ -342,17 +435,54 @@ module csd_stat (
   assign trial2    = {step1, 1'b1} - {2'b00, divisor};
   assign step2     = trial2[16] ? {step1[14:0], 1'b1} : trial2[15:0];
 
-  always_ff @(posedge clk) begin
-    if (stat_run && stat_step == 6'd0) begin
-      divisor      <= d_aligned[35:21];
-      recip_length <= d_length;
-      remainder    <= 16'h3fff;
-    end else if (stat_run && stat_step <= 6'd8) begin
-      remainder <= step2;
-      quotient  <= {quotient[11:0], ~trial1[16], ~trial2[16]};
-      if (stat_step == 6'd8)
-        recip_mantissa <= {quotient, ~trial1[16], ~trial2[16]};
-    end
+  logic divisor_clk;
+  logic remainder_clk;
+  logic quotient_clk;
+  logic mantissa_clk;
+
+  csd_clock_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (stat_run && stat_step == 6'd0),
+    .scan_en   (scan_en),
+    .gated_clk (divisor_clk)
+  );
+
+  csd_clock_gate u_remainder_gate (
+    .clk       (clk),
+    .enable    (stat_run && stat_step <= 6'd8),
+    .scan_en   (scan_en),
+    .gated_clk (remainder_clk)
+  );
+
+  csd_clock_gate u_quotient_gate (
+    .clk       (clk),
+    .enable    (stat_run && stat_step != 6'd0 && stat_step <= 6'd8),
+    .scan_en   (scan_en),
+    .gated_clk (quotient_clk)
+  );
+
+  csd_clock_gate u_mantissa_gate (
+    .clk       (clk),
+    .enable    (stat_run && stat_step == 6'd8),
+    .scan_en   (scan_en),
+    .gated_clk (mantissa_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor      <= d_aligned[35:21];
+    recip_length <= d_length;
+  end
+
+  always_ff @(posedge remainder_clk) begin
+    remainder <= (stat_step == 6'd0) ? 16'h3fff : step2;
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= {quotient[11:0], ~trial1[16], ~trial2[16]};
+  end
+
+  always_ff @(posedge mantissa_clk) begin
+    recip_mantissa <= {quotient, ~trial1[16], ~trial2[16]};
   end
 
   // STATISTIC OPERAND
@@ -364,10 +494,21 @@ module csd_stat (
   end
 
   // NOISE
+  logic noise_clk;
+
+  csd_clock_gate u_noise_gate (
+    .clk       (clk),
+    .enable    (op3 == MUL_NOISE),
+    .scan_en   (scan_en),
+    .gated_clk (noise_clk)
+  );
+
   always_ff @(posedge clk) begin
     noise_high <= d_last * scale[18:16];
-    if (op3 == MUL_NOISE)
-      result_noise <= post_value;
+  end
+
+  always_ff @(posedge noise_clk) begin
+    result_noise <= post_value;
   end
 
   // ENERGY AND STATISTIC FILE

@@ -1,0 +1,18 @@
+// Proof model of the clock gate cell, a latch open while the clock is low and an AND.
+module csd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  logic open;
+
+  always_latch begin
+    if (!clk)
+      open = enable | scan_en;
+  end
+
+  assign gated_clk = clk & open;
+
+endmodule

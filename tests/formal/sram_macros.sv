@@ -1,0 +1,50 @@
+// Port lists of the SRAM macros, which the proofs keep as black boxes.
+(* blackbox *)
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN, A_BM,
+  output logic [31:0] A_DOUT,
+  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN, A_BIST_BM,
+  input  logic        B_CLK, B_MEN, B_WEN, B_REN, B_DLY,
+  input  logic [8:0]  B_ADDR,
+  input  logic [31:0] B_DIN, B_BM,
+  output logic [31:0] B_DOUT,
+  input  logic        B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN,
+  input  logic [8:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN, B_BIST_BM
+);
+endmodule
+
+(* blackbox *)
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN, A_BM,
+  output logic [31:0] A_DOUT,
+  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN, A_BIST_BM,
+  input  logic        B_CLK, B_MEN, B_WEN, B_REN, B_DLY,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN, B_BM,
+  output logic [31:0] B_DOUT,
+  input  logic        B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN, B_BIST_BM
+);
+endmodule
+
+(* blackbox *)
+module RM_IHPSG13_1P_512x16_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  logic [8:0]  A_ADDR,
+  input  logic [15:0] A_DIN, A_BM,
+  output logic [15:0] A_DOUT,
+  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [15:0] A_BIST_DIN, A_BIST_BM
+);
+endmodule
