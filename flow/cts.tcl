@@ -53,6 +53,24 @@ proc feeding_net {net} {
   }
   error "cts: clock net [$net getName] is driven by [[$driver getMaster] getName]"
 }
+proc gate_input_above {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return [[[$driver getInst] findITerm CLK] getNet]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 set feeds {}
 foreach item $sram_clocks {
   lassign $item inst port iterm
@@ -75,7 +93,13 @@ foreach item $sram_clocks {
     continue
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  # Capture registers behind a clock gate hang their port on the gate's own clock input,
+  # since the macro must be clocked on every access.
   set feed [feeding_net [feeding_net $leaf]]
+  set gate_input [gate_input_above $feed]
+  if {$gate_input ne ""} {
+    set feed $gate_input
+  }
   $iterm connect $feed
   dict set feeds $inst $feed
   puts "cts: [$inst getName]/${port}_CLK on [$feed getName], two buffers above [$leaf getName]"
