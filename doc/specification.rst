@@ -424,6 +424,20 @@ its capture flop and for clock skew between the macro and that flop. Every
 capture register is therefore placed at its macro's pins, and the clock tree
 must bring each macro's clock pin no later than its capture flops.
 
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree drew a third of the block's power in release 1.1, so its
+drivers are sized to the load rather than set to one size. Leaves carry up to
+8 sinks, Liberty's fanout limit on clock nets. A leaf driver is the smallest
+buffer whose sinks see at most 0.15 ns of slew at the slow corner, which
+keeps the typical corner near 0.12 ns against the 0.15 ns limit. Trunk
+drivers stay at ``sg13g2_buf_8`` or larger, because smaller ones doubled the
+insertion delay, and the tree has no dummy loads. Registers that load in
+under about half of the cycles sit behind clock gates, except the launch
+registers of the nets that the change order taps, which stay on free leaves.
+A memory whose capture registers are gated is clocked from the gate's input.
+
 Accept-path reserve
 ~~~~~~~~~~~~~~~~~~~
 
