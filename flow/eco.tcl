@@ -106,6 +106,48 @@ if {$eco_mode eq "repair"} {
   report_check_types -max_fanout -max_slew -max_capacitance -violators
   repair_design -slew_margin 20 -cap_margin 10
   read_extraction
+
+  # U_SELECT DRIVERS
+  # The change order hangs its compare on nets of u_select, whose drivers the base sizes for
+  # the base's own slack. In run 25 a sg13g2_nor2_1 on the threshold multiplexer's select
+  # drove 0.13 pF at 1.7 ns of slew, and with the patch's loads the compare missed by 0.040 ns
+  # while the base path kept 2.7 ns. Drivers of u_select take the next drive strength until
+  # their output slew at slow is at most 0.5 ns, so that the patch's loads cost little.
+  set select_sized 0
+  foreach pass {1 2 3} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![string match u_select/* $name] || [string match *spare* $name]
+          || [regexp {^sg13g2_(dl|slgcp|lgcp|tie|antenna|fill|decap)} $master]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [pin_of [get_cells $name] [[$iterm getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin slew_max] <= 0.5} {
+          continue
+        }
+        regexp {^(.*)_([0-9]+)$} $master all base size
+        foreach bigger {2 4 8 16} {
+          if {$bigger > $size && [[ord::get_db] findMaster ${base}_$bigger] ne "NULL"} {
+            replace_cell [get_cells $name] ${base}_$bigger
+            incr grown
+            break
+          }
+        }
+      }
+    }
+    incr select_sized $grown
+    if {$grown == 0} {
+      break
+    }
+  }
+  puts "eco: $select_sized u_select drivers sized up for the change order's loads"
+  read_extraction
   repair_timing -setup -setup_margin 0.05 -max_passes 10
   repair_timing -hold -hold_margin 0.05
   repair_design -slew_margin 20 -cap_margin 10

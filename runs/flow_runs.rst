@@ -266,3 +266,26 @@ the flow are beside this file.
      - 0
      - 1,184,736
      - ``release_1.1.rst`` (sign-off figures)
+   * - 24
+     - release 1.1's placement with the power clock tree (commit
+       ``a168870``), from the clock tree on
+     - final database; sign-off power 51.39 mW on the traffic window
+     - +0.023
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1,972,106 (design area)
+     - ``power_run24.rst``
+   * - 25
+     - power recovery: write queue as a ring, held operands, 32 new clock
+       gates, power clock tree (commit ``835d6bf``); metal-only change order
+     - GDS of both revisions; base sign-off passed every check but DRC
+       (still running), 42.61 mW; change order missed setup by 0.040 ns
+     - +0.101
+     - 0
+     - +0.050
+     - 0
+     - 0
+     -
+     - ``power_run24.rst``

@@ -18,6 +18,7 @@ COLORS = {
     "SRAM wrappers": 0x17becf,
     "other": 0xb4b4b4,
     "spare cells": 0x000000,
+    "clock gates": 0xffd700,
 }
 WIDTH = 900
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -218,6 +219,8 @@ def main():
         head = re.split(r"[./]", name)[0]
         if "spare_" in name:
             unit_of[name] = "spare cells"
+        elif re.search(r"gate\.u_cell$", name):
+            unit_of[name] = "clock gates"
         elif head == name:
             continue
         elif head in UNITS:
@@ -262,7 +265,7 @@ def main():
             votes = collections.Counter()
             for neighbour in neighbours[name]:
                 unit = neighbour if neighbour in UNITS else unit_of.get(neighbour)
-                if unit and unit != "other" and unit not in grouped:
+                if unit and unit not in ("other", "clock gates") and unit not in grouped:
                     votes[unit] += 1
             if votes:
                 found[name] = votes.most_common(1)[0][0]
@@ -284,7 +287,10 @@ def main():
     shapes = top.shapes(layer["label"])
     um = round(1 / dbu)
 
+    # Clock gates are drawn larger than they are, to be seen at this scale.
     for name, box in cells.items():
+        if unit_of[name] == "clock gates":
+            box = box.enlarged(5 * um, 5 * um)
         top.shapes(layer[unit_of[name]]).insert(box)
     top.shapes(layer["die"]).insert(die)
     for box in macros.values():
@@ -342,6 +348,7 @@ def main():
     # VIEW
     # Layers are drawn in this order, each over the ones before.
     styles = {unit: (color, color, 1, True) for unit, color in COLORS.items()}
+    styles["clock gates"] = (COLORS["clock gates"], 0x000000, 1, True)
     styles["die"] = (0x000000, 0x606060, 1, False)
     styles["macro"] = (0xe8e8e8, 0x202020, 2, True)
     styles["region"] = (0x000000, 0x000000, 3, False)
