@@ -85,6 +85,33 @@ revision (`runs/eco_metal.rst`).
 - The lock check is N/A in a fresh clone, as for release 1.0. It was run
   on its own in the working repository at the same commit, and passes.
 
+## Toward release 1.2
+
+Release 1.2 cuts the power under traffic to at most 52.0 mW (the locked
+goal, on the window from 45,000 to 359,000 ns of the workload run) with
+every other target of release 1.1 held. It is not released yet.
+
+- The account (`runs/power_account.rst`) puts release 1.1 at 61.2 mW on the
+  window, a third of it in the clock tree, and ranks the register groups by
+  power and load rate (`make load-rates`).
+- The clock tree stage sizes leaf drivers from the clock slew limit, takes
+  leaves of 8 sinks and drops dummy loads. Alone, on release 1.1's netlist,
+  it gave 51.4 mW (run 24).
+- RTL changes, each listed in the specification's RTL freeze section: the
+  lane's write queue as a ring of gated entries, the statistic unit's
+  operands held between operations, and 32 new clock gates over 1,009 flops.
+  `make prove-lane` and `make prove-power` prove them equal to release 1.1's
+  RTL; the bench, coverage (99.46/99.28%) and mutants (93.3/100%) pass.
+- Run 25 (`runs/power_run24.rst`) built both revisions from commit
+  `835d6bf`: 42.6 mW on both, setup +0.101 ns and hold +0.050 ns at
+  sign-off, and every sign-off check of the base but DRC passed (DRC had not
+  finished). Its change order missed setup by 0.040 ns through a `u_select`
+  driver that the base never sized, which stands in `signoff/pending` with
+  the fix under trial.
+- `make prove-lane` and `make prove-power` read release 1.1's RTL from the
+  repository's history (commit `4676fb8`), so they need a full clone, and
+  they are not part of `make ci`.
+
 ## Targets and results of release 1.1
 
 Every figure below comes from run 23 at commit `4676fb8`: the sign-off
