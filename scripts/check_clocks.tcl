@@ -23,7 +23,8 @@ set block [ord::get_db_block]
 
 # CLOCK NETS
 # Every clock net keeps within Liberty's fanout limit of 8, the leaves of u_select and its
-# spare flops too.
+# spare flops too. Antenna diodes load a net but drive nothing, and do not count, as in
+# sign-off's fanout check: run 25's router hung six on the net to a memory's clock pins.
 set clock_nets 0
 set worst_fanout 0
 set worst_select 0
@@ -35,7 +36,7 @@ foreach net [$block getNets] {
   set select_sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       incr sinks
