@@ -107,15 +107,31 @@ rerouted nets pass, which matters only if the change order's wires pass it.
 Sign-off of run 25
 ------------------
 
-``signoff run signoff/csd.toml`` on run 25's base revision passed every check
-that had finished when this record was written: design, size, structure,
-bench, equiv, crossings, antenna, placement, grid, parasitics, electrical,
-slack, corners, coverage, power, clocks, constrained, exceptions, sdc, lvs,
-routing, macros, rtl, gatesim, ir and mutants. Static IR drop was 0.13%.
-Coverage 99.46% of lines and 99.28% of branches, mutants 93.3% and 100% in
-control, the burst 6,344 cycles and the turnaround 3. DRC was still running
-when the change order's miss below stopped the run from being a release
-candidate.
+``make base-signoff`` in run 25's clone (commit ``835d6bf``) ran the whole
+sign-off of the base revision. 27 checks passed, DRC among them (every deck,
+0 markers, 6,173 s), and two failed::
+
+    FAIL  goals   fail pending/power_mw: nothing fails under the pending row
+                  csd*:goals:power_mw: remove the row
+    FAIL  record  fail cell_area_um2: 1.125e+06, recorded as 1.1847e+06
+                  fail power_mw: 42.612, recorded as 52.336
+
+The first is the power goal met under a pending row that the commit still
+carried (it is removed since). The second compares with release 1.1's
+recorded figures, which a release run writes anew (``--record``). Static IR
+drop was 0.13%, coverage 99.46% of lines and 99.28% of branches, mutants
+93.3% and 100% in control, the burst 6,344 cycles and the turnaround 3.
+
+Our own checks on run 25's base passed: the X-check, 54 of 54 floorplan
+checks, the clock check (after the fix below), its self-test (fails as it
+must), the scan shift through every chain, and the spare check with its
+self-test. The clock check first failed on a net of 10 sinks, six of them
+antenna diodes that the router hung on the net to ``u_corr_b``'s clock pins;
+it now leaves diodes out of the fanout, as sign-off does. The launch
+registers of the tapped nets (85) sit on free leaves, and the 155 gated
+branches land from -0.052 to +0.169 ns of the free registers at 2.730 ns.
+Every memory is clocked 0.5 to 0.9 ns ahead of its capture registers, which
+now sit behind the wrappers' gates.
 
 The change order on run 25
 --------------------------
