@@ -153,7 +153,10 @@ a ``sg13g2_nor2_1`` on the multiplexer's select, drives 0.131 pF over 282 um
 at 1.69 ns of slew (release 1.1's counterpart drove 0.038 pF at 0.59 ns).
 The base path through it to ``threshold`` keeps 2.9 ns, so no repair of the
 base looked at the cell, and a metal-only change cannot size it. The copy
-path from the statistic unit, which P1 protects, met by +0.94 ns.
+path from the statistic unit, which P1 protects, met by +0.94 ns. The base's
+worst path, ``u_stat.e_value[0]`` to ``u_stat.d_last[35]``, lost 0.053 ns to
+the change's rerouted wires (+0.101 to +0.048 ns), as P2 warned for paths
+under 0.15 ns.
 
 A reserve on the threshold registers would not have caught it, since their
 base slack is far above any reserve. The fix under trial sizes up every
