@@ -289,3 +289,15 @@ the flow are beside this file.
      - 0
      -
      - ``power_run24.rst``
+   * - 26
+     - run 25's routed database through the ECO rounds again with
+       ``u_select`` drivers sized for slew; metal-only change order
+     - GDS of both revisions; base 42.62 mW; change order's compare
+       +0.923 ns, block +0.017 ns, one net over the antenna ratio
+     - +0.083
+     - 0
+     - +0.050
+     - 0
+     - 0
+     -
+     - ``power_run24.rst``

@@ -164,6 +164,34 @@ driver of ``u_select`` whose output slew at slow is above 0.5 ns in the
 first post-route ECO round (``flow/eco.tcl``), so that the patch's loads on
 its nets cost little. Run 26 takes that round on run 25's routed database.
 
+Run 26: u_select drivers sized for the change order
+----------------------------------------------------
+
+Run 26 took run 25's routed database through the ECO rounds again with the
+new rule in the first one (``flow/eco.tcl``), which sized up 125 drivers of
+``u_select``, and then built the change order on it. Sign-off's power and
+slack on the base: 42.62 mW, setup +0.083 ns, hold +0.050 ns.
+
+=========================================  =========  =========
+change order                               run 25     run 26
+=========================================  =========  =========
+patch setup at placement estimate (ns)     +0.176     +0.924
+u_select endpoints, final stage (ns)       -0.040     +0.923
+block setup, final stage (ns)              -0.040     +0.017
+block hold, final stage (ns)               +0.052     +0.052
+nets over the antenna ratio after repair   0          1
+=========================================  =========  =========
+
+The compare now meets with room. Two things are left before the change
+order can be accepted on this base:
+
+- The block's worst path is a base path in the statistic unit, which the
+  change's rerouted wires slowed to +0.017 ns (P2's concern).
+- The metal-only stage's antenna repair left one net over the ratio
+  (``result_order[1]``) after three rounds; every diode it tried stood 260
+  to 270 um away. Sign-off's antenna and slack checks on run 26's change
+  order had not finished when this record was written.
+
 Layout
 ------
 
