@@ -189,8 +189,14 @@ order can be accepted on this base:
   change's rerouted wires slowed to +0.017 ns (P2's concern).
 - The metal-only stage's antenna repair left one net over the ratio
   (``result_order[1]``) after three rounds; every diode it tried stood 260
-  to 270 um away. Sign-off's antenna and slack checks on run 26's change
-  order had not finished when this record was written.
+  to 270 um away.
+
+``signoff run signoff/csd_eco.toml --only slack,antenna`` on run 26's change
+order::
+
+    PASS  slack    36 of 36 items passed
+    FAIL  antenna  fail nets: 1 nets break an antenna rule: result_order[1]
+                   on Metal3 at _194516_/A2 (ratio 328.51, at most 200.00)
 
 Layout
 ------

@@ -107,9 +107,9 @@ every other target of release 1.1 held. It is not released yet.
   sign-off, and every sign-off check of the base but DRC passed (DRC had not
   finished). Its change order missed setup by 0.040 ns through a `u_select`
   driver that the base never sized. Run 26 sizes those drivers for slew in
-  the first post-route ECO round: the compare then meets by +0.923 ns and the
-  block by +0.017 ns at the final stage, but one net stays over the antenna
-  ratio. Both items stand in `signoff/pending`.
+  the first post-route ECO round: the compare then meets by +0.923 ns and
+  sign-off's slack passes on the change order, but one net stays over the
+  antenna ratio (328.5 against 200), which stands in `signoff/pending`.
 - `make prove-lane` and `make prove-power` read release 1.1's RTL from the
   repository's history (commit `4676fb8`), so they need a full clone, and
   they are not part of `make ci`.
