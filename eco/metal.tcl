@@ -860,26 +860,113 @@ proc route {} {
 route
 
 # ANTENNAS
-# No cell may be added, so a net over the ratio takes the nearest free diode of the set and
-# is routed again, up to three rounds.
+# No cell may be added, so a net over the ratio takes the free diode of the set that lies
+# nearest to the wires that charge the gate, and is routed again, up to three rounds. Those
+# wires are the island of the violating layer and below that touches the gate's pin: a diode
+# beside the driver does not help where the driver joins the gate only on a higher layer.
 
-# Violating nets of the report, each with the cells of its pins over the ratio. The report
-# lists every pin of such a net and marks the violating layers.
-proc antenna_nets {report} {
+# Violating pins of the report, each with its layer. The report lists every pin of such a
+# net and marks the violating layers.
+proc antenna_pins {report} {
   check_antennas -report_file $report
-  set nets {}
+  set pins {}
   set channel [open $report]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
       set net $name
     } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
       set pin_inst $inst
-    } elseif {[string match *VIOLATED* $line] && (![dict exists $nets $net] || $pin_inst ni [dict get $nets $net])} {
-      dict lappend nets $net $pin_inst
+      set pin_name $pin
+    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer_name]} {
+      set layer $layer_name
+    } elseif {[string match *VIOLATED* $line]} {
+      set entry [list $net $pin_inst $pin_name $layer]
+      if {$entry ni $pins} {
+        lappend pins $entry
+      }
     }
   }
   close $channel
-  return $nets
+  return $pins
+}
+
+# Wire and via boxes of a net on the routing levels up to the given one, each with the
+# levels it spans.
+proc wire_boxes {net level} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return $boxes
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$shape getVia]
+        }
+        set low [[$via getBottomLayer] getRoutingLevel]
+        set high [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set low [[$path_shape cget -layer] getRoutingLevel]
+        set high $low
+      }
+      if {$low > 0 && $high <= $level} {
+        lappend boxes [list $low $high [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc boxes_touch {a b} {
+  lassign $a a_low a_high a_x0 a_y0 a_x1 a_y1
+  lassign $b b_low b_high b_x0 b_y0 b_x1 b_y1
+  return [expr {$a_low <= $b_high && $b_low <= $a_high && $a_x0 <= $b_x1 && $b_x0 <= $a_x1 && $a_y0 <= $b_y1 && $b_y0 <= $a_y1}]
+}
+
+# The boxes that connect to the pin without going above the level.
+proc pin_island {net iterm level} {
+  set boxes [wire_boxes $net $level]
+  set pin_box [$iterm getBBox]
+  set seed [list 1 1 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+  set island {}
+  set open {}
+  set rest {}
+  foreach box $boxes {
+    if {[boxes_touch $box $seed]} {
+      lappend open $box
+    } else {
+      lappend rest $box
+    }
+  }
+  while {[llength $open] > 0} {
+    set box [lindex $open end]
+    set open [lrange $open 0 end-1]
+    lappend island $box
+    set left {}
+    foreach other $rest {
+      if {[boxes_touch $box $other]} {
+        lappend open $other
+      } else {
+        lappend left $other
+      }
+    }
+    set rest $left
+  }
+  return $island
+}
+
+proc box_distance {x y box} {
+  lassign $box low high x0 y0 x1 y1
+  set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+  set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+  return [expr {$dx + $dy}]
 }
 
 proc diode_pin {diode} {
@@ -893,46 +980,54 @@ proc diode_pin {diode} {
 
 set diodes_used {}
 for {set round 0} {1} {incr round} {
-  set violating [antenna_nets $eco_build/reports/8_eco_antennas.rpt]
-  puts "metal: antenna check $round, [dict size $violating] nets over the ratio"
-  if {[dict size $violating] == 0 || $round == 3} {
+  set violating [antenna_pins $eco_build/reports/8_eco_antennas.rpt]
+  puts "metal: antenna check $round, [llength [lsort -unique [lmap entry $violating {lindex $entry 0}]]] nets over the ratio"
+  if {[llength $violating] == 0 || $round == 3} {
     break
   }
-  global_route -start_incremental
-  set pins {}
-  dict for {name insts} $violating {
-    foreach inst $insts {
-      lappend pins $name $inst
-    }
-  }
-  foreach {name pin_inst} $pins {
+
+  # Islands are read before any wire goes.
+  set targets {}
+  foreach entry $violating {
+    lassign $entry name pin_inst pin_name layer_name
     set net [find_by_name Net $name]
     set inst [find_by_name Inst $pin_inst]
-    if {$net eq "NULL" || $inst eq "NULL"} {
-      puts "metal: antenna report names $name or $pin_inst, which the database does not have"
+    set layer [[$block getTech] findLayer $layer_name]
+    if {$net eq "NULL" || $inst eq "NULL" || $layer eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      puts "metal: antenna report names $name, $pin_inst/$pin_name or $layer_name, which the database does not have"
       continue
     }
-    lassign [center $inst] x y
+    set island [pin_island $net [$inst findITerm $pin_name] [$layer getRoutingLevel]]
+    if {[llength $island] == 0} {
+      lassign [center $inst] x y
+      set island [list [list 1 1 $x $y $x $y]]
+    }
+    lappend targets [list $net $pin_inst $island]
+  }
+
+  global_route -start_incremental
+  foreach target $targets {
+    lassign $target net pin_inst island
     set best ""
     foreach diode $diodes {
       if {[[diode_pin $diode] getNet] ne "NULL"} {
         continue
       }
       lassign [center $diode] diode_x diode_y
-      set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+      set distance [tcl::mathfunc::min {*}[lmap box $island {box_distance $diode_x $diode_y $box}]]
       if {$best eq "" || $distance < $best_distance} {
         set best $diode
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      puts "metal: no free diode of the set for $name"
+      puts "metal: no free diode of the set for [$net getName]"
       continue
     }
     connect [diode_pin $best] $net
     lappend diodes_used $best
     unroute $net
-    puts [format "metal: %s takes diode %s, %.1f um from %s" $name [$best getName] [expr {$best_distance / double($dbu)}] $pin_inst]
+    puts [format "metal: %s takes diode %s, %.1f um from the wires at %s (%d boxes)" [$net getName] [$best getName] [expr {$best_distance / double($dbu)}] $pin_inst [llength $island]]
   }
   global_route -end_incremental
   route
