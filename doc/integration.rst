@@ -175,8 +175,9 @@ hresetn   AHB reset, active low                       released synchronously to 
   ``cm_ready`` are high from cycle ``r + 3``. STATUS.CLK_READY shows software
   whether the clk domain is out of reset.
 - The Liberty models carry the block's clock insertion as clock tree path
-  arcs. In the slow-corner model of run 18 it is 2.56 to 3.10 ns on ``clk``
-  and 0.38 to 0.39 ns on ``hclk`` for the rising edge.
+  arcs. In the slow-corner model of release 1.2 (run 27) it is 1.44 to
+  2.64 ns on ``clk`` and 0.43 to 0.49 ns on ``hclk`` for the rising edge
+  (run 18: 2.56 to 3.10 ns and 0.38 to 0.39 ns).
 
 Port budgets
 ------------

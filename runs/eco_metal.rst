@@ -25,8 +25,9 @@ The stage
   the stage stops if any instance of the start changed master, place or
   orientation, or if one was created.
 - On a routed start the changed nets lose their wires and are routed again
-  incrementally. A net over the antenna ratio takes the nearest free diode of
-  the set, up to three rounds. Fillers stay, and the base has no metal fill
+  incrementally. A net over the antenna ratio takes the free diode of the set
+  nearest to the gate's island (the wires on the violating layer and below
+  that touch the gate's pin), up to three rounds. Fillers stay, and the base has no metal fill
   to redo. On a placed start the stage reports the patch on placement
   estimates (the placed trial).
 
@@ -169,6 +170,18 @@ left the net over the ratio. The base now spreads each cluster's diodes
 through its cells, so that every gate has one a few sites away
 (``flow/spares.tcl``); that was not run yet. On run 20 one net broke the
 ratio and passed with one diode 47.8 um from the gate.
+
+Run 26 met the case of run 19 again. ``result_order[1]``, which the patch
+takes to four ``mux4`` selects in the copy cluster, was routed as a 380 um
+Metal3 run from the base gate ``_194516_`` to the cluster, joined to its
+driver only on Metal4. The diodes nearest to the gate lay beside the driver,
+260 to 270 um away, and after three rounds the gate still read 328.5 on
+Metal3. The stage now measures each free diode's distance to the gate's
+island, read from the net's wire paths before the net loses its wires. On
+run 26's base the net took ``spare_copy_antennanp_7`` (12.7 um from the run)
+and then ``spare_copy_antennanp_3`` (16.9 um), and the second check found no
+net over the ratio. That trial ran the metal-only stage alone; the release
+run repeats it from a clean build.
 
 Checks on run 20
 ----------------

@@ -210,3 +210,10 @@ were 246 um from the middle of their flops on average). Moving or cloning
 them was not done: of release 1.1's 112 gated branches only the lane's and
 the correlation unit's data gates, open in 97% and 38% of the cycles, drew
 more than 0.1 mW in their trees.
+
+The antenna repair of the metal-only stage then took the diode nearest to
+the gate's Metal3 island rather than to the gate (``eco_metal.rst``). On run
+26's base the stage ended with no net over the ratio, and sign-off's
+``--only slack,antenna`` on that change order passed both (setup
++0.017 ns). Run 27 (``release_1.2.rst``) built runs 25 and 26 again from a
+clean clone as release 1.2.
