@@ -102,7 +102,10 @@ VSS   467          0.16%               2.84%
 ====  ===========  ==================  ==================
 
 The drops in the block are those of the sign-off run on run 18, at worst
-1.5 mV on VDD and 1.9 mV on VSS. The drops of the levels add, so if the chip
+1.5 mV on VDD and 1.9 mV on VSS. In release 1.2 (run 27) they were 0.11%
+(1.31 mV) on VDD and 0.12% (1.49 mV) on VSS, with the block drawing 42.6 mW
+at the typical corner over the traffic of the bench's workload run (45,000
+to 359,000 ns), against 61.2 mW in release 1.1. The drops of the levels add, so if the chip
 allows 3% per rail from its supply to any cell of the block, its own grid
 must bring the supply to every feed point within the remainder. A sparser TopMetal2 grid, or straps at other offsets, moves
 the feed points and raises the block's share. The feed file must then be
@@ -277,7 +280,10 @@ data input low, its clock on a leaf of the ungated tree of its domain and
 its scan input in a chain of that same clock. The chain lengths above are
 run 18's, before the spares. In release 1.1 (run 23) the chains held 1,013, 1,014, 1,013,
 1,015, 1,036, 1,014 and 1,014 flops on ``clk`` and 113 on ``hclk``, 7,232 in
-all with 158 spare flops, and every chain shifted in both revisions.
+all with 158 spare flops, and every chain shifted in both revisions. In
+release 1.2 (run 27) they hold 1,014, 1,014, 1,014, 1,031, 1,022, 1,014 and
+1,015 flops on ``clk`` and 113 on ``hclk``, 7,237 in all with the same 158
+spare flops.
 
 - General clusters: 66 of one mix (two scan flops, two NAND2, two NOR2, two
   inverters, one MUX2, one XOR2, one AOI21, one OAI21, one ``buf_4`` and one

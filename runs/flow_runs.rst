@@ -280,8 +280,9 @@ the flow are beside this file.
    * - 25
      - power recovery: write queue as a ring, held operands, 32 new clock
        gates, power clock tree (commit ``835d6bf``); metal-only change order
-     - GDS of both revisions; base sign-off passed every check but DRC
-       (still running), 42.61 mW; change order missed setup by 0.040 ns
+     - GDS of both revisions; base sign-off passed 27 checks, DRC among
+       them, failing only on a stale pending row and release 1.1's recorded
+       figures, 42.61 mW; change order missed setup by 0.040 ns
      - +0.101
      - 0
      - +0.050
@@ -301,3 +302,17 @@ the flow are beside this file.
      - 0
      -
      - ``power_run24.rst``
+   * - 27
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+       of commit ``a461a16`` (run 26's flow, metal-only antenna repair by
+       island)
+     - GDS, sign-off and own checks of both revisions; SIGNOFF PASS on both,
+       42.62 mW; one own-check item failed on a fault of the check (fixed
+       after the run)
+     - +0.083
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,125,324
+     - ``release_1.2.rst``

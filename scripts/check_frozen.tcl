@@ -125,6 +125,8 @@ check "connections outside u_select and the spares" [expr {$held_count > 0 && [d
   "($held_count pins held, [llength $changes] changed) [first $changes]"
 
 # CLOCK NET FANOUT
+# Antenna diodes load a net but drive nothing, and do not count, as in sign-off's fanout
+# check and the base's clock check: the router hangs diodes on memory clock nets.
 set worst 0
 set worst_net ""
 foreach net [$final getNets] {
@@ -133,7 +135,7 @@ foreach net [$final getNets] {
   }
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       incr sinks
     }
   }

@@ -10,20 +10,25 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of release 1.1 (flow run 23, `make signoff` at
-commit `4676fb8`, `runs/release_1.1.rst`), drawn with Metal2 to TopMetal1 and
+The picture is the routed GDS of release 1.2 (flow run 27, `make signoff` at
+commit `a461a16`, `runs/release_1.2.rst`), drawn with Metal2 to TopMetal1 and
 the macros in gray with their names. The seven SRAMs line the core's edges
 with their pins toward the logic. `runs/csd_place.png` shows the same run's
-placement with the cells colored by unit, the `u_select` region and the
-spare cells in black.
+placement with the cells colored by unit, the `u_select` region, the spare
+cells in black and the 155 clock gates in yellow.
 
 The RTL was frozen at commit `14d8a86`. Every later RTL change needs a reason
 from a report, a review or a failing test, and is listed in the
-specification's RTL freeze section with it. The one change since is the
-coefficient saturation of the correlation unit (commit `252f623`), for a
-setup miss of run 14, proved equal by `make prove`. The outline stays the one
-fixed at the freeze, from 53% starting utilization: a core of 2,337.12 x
-1,459.08 um in a die of 2,357.28 x 1,481.76 um.
+specification's RTL freeze section with it. Releases 1.0 and 1.1 carry one
+such change, the coefficient saturation of the correlation unit (commit
+`252f623`), for a setup miss of run 14, proved equal by `make prove`.
+Release 1.2 changes the
+lane's write queue, the statistic unit's operand registers and the clock
+gating of the statistic unit, the correlation unit and the SRAM wrappers,
+for the power account, each proved equal to release 1.1's RTL by `make
+prove-lane` or `make prove-power`. The outline stays the one fixed at the
+freeze, from 53% starting utilization: a core of 2,337.12 x 1,459.08 um in a
+die of 2,357.28 x 1,481.76 um.
 
 Two revisions are delivered. The base revision has no dominance rule. The
 change-order revision adds the rule of the specification's change-order
@@ -42,6 +47,7 @@ Metal5 differ, so both revisions share every base layer.
 |---|---|---|
 | 1.0 | `d964e9e` | `runs/release_1.0.rst` |
 | 1.1 | `4676fb8` | `runs/release_1.1.rst` |
+| 1.2 (candidate) | `a461a16` | `runs/release_1.2.rst` |
 
 A checkout of a release's commit and `make signoff` rebuild it.
 
@@ -85,74 +91,93 @@ revision (`runs/eco_metal.rst`).
 - The lock check is N/A in a fresh clone, as for release 1.0. It was run
   on its own in the working repository at the same commit, and passes.
 
-## Toward release 1.2
+## Release 1.2
 
-Release 1.2 cuts the power under traffic to at most 52.0 mW (the locked
-goal, on the window from 45,000 to 359,000 ns of the workload run) with
-every other target of release 1.1 held. It is not released yet.
+Release 1.2 cuts the power under traffic (the workload run's window from
+45,000 to 359,000 ns, typical corner) from release 1.1's 61.2 mW to
+42.6 mW, against the locked goal of at most 52.0 mW, with every other target
+of release 1.1 held. Run 27 (`runs/release_1.2.rst`) ran `make signoff` once
+from a clean clone of commit `a461a16` with an empty build folder, in 4 hours
+8 minutes. It is a release candidate: both levels signed off, but one item
+of our own change-order check failed on a fault of the check, so `make`
+ended with an error. The check is fixed and passes on run 27's databases;
+the full run at the fixed commit, which makes the release, is still to be
+done.
 
-- The account (`runs/power_account.rst`) puts release 1.1 at 61.2 mW on the
-  window, a third of it in the clock tree, and ranks the register groups by
-  power and load rate (`make load-rates`).
-- The clock tree stage sizes leaf drivers from the clock slew limit, takes
-  leaves of 8 sinks and drops dummy loads. Alone, on release 1.1's netlist,
-  it gave 51.4 mW (run 24).
-- RTL changes, each listed in the specification's RTL freeze section: the
-  lane's write queue as a ring of gated entries, the statistic unit's
-  operands held between operations, and 32 new clock gates over 1,009 flops.
-  `make prove-lane` and `make prove-power` prove them equal to release 1.1's
-  RTL; the bench, coverage (99.46/99.28%) and mutants (93.3/100%) pass.
-- Run 25 (`runs/power_run24.rst`) built both revisions from commit
-  `835d6bf`: 42.6 mW on both, setup +0.101 ns and hold +0.050 ns at
-  sign-off, and every sign-off check of the base but DRC passed (DRC had not
-  finished). Its change order missed setup by 0.040 ns through a `u_select`
-  driver that the base never sized. Run 26 sizes those drivers for slew in
-  the first post-route ECO round: the compare then meets by +0.923 ns and
-  sign-off's slack passes on the change order, but one net stays over the
-  antenna ratio (328.5 against 200), which stands in `signoff/pending`.
-- `make prove-lane` and `make prove-power` read release 1.1's RTL from the
-  repository's history (commit `4676fb8`), so they need a full clone, and
-  they are not part of `make ci`.
+- Signed off: the base revision, `SIGNOFF PASS csd` (28 passed, none
+  failed), with our own checks passed. It draws 42.6 mW, with setup
+  +0.083 ns and hold +0.050 ns at sign-off.
+- Signed off: the change order as a metal-only revision, `SIGNOFF PASS
+  csd_eco` (29 passed, none failed), at 42.6 mW and +0.017 ns of setup. It
+  added, removed, resized and moved no cell and changed no base layer. Its
+  own check `make eco-frozen` failed on one item, clock nets of at most 8
+  sinks, because it counted six antenna diodes on one memory clock net as
+  sinks (sign-off reads 4). With diodes left out, as sign-off and the base's
+  clock check do, it passes on run 27's databases. The rest of its own
+  checks passed.
+- The account (`runs/power_account.rst`) puts a third of release 1.1's
+  61.2 mW in the clock tree and ranks the register groups by power and load
+  rate (`make load-rates`). Runs 24 to 26 (`runs/power_run24.rst`) took the
+  levers in turn. The clock tree stage sizes leaf drivers for 0.15 ns of
+  slew, takes leaves of 8 sinks and drops dummy loads, which takes the clock
+  network from 20.9 to 10.4 mW. The lane's write queue is a ring of gated
+  entries, the statistic unit's operands hold between operations, and 32
+  new clock gates take 1,009 flops off the free leaves.
+- The first post-route ECO round sizes every `u_select` driver above 0.5 ns
+  of slew for the change order's loads, and the metal-only stage takes the
+  antenna diode nearest to the violating gate's wires (`runs/eco_metal.rst`).
+- Open: the rule's range (`dominance_range` in `signoff/pending`), as in
+  releases 1.0 and 1.1, so `signoff run --release` was not run. The change
+  order's worst path is a base path in the statistic unit at +0.017 ns,
+  below the 0.15 ns that review item P2 asks for on paths that the change's
+  wires pass.
+- The lock check is N/A in a fresh clone. It was run on its own in the
+  working repository at the same commit, and passes. `make prove-lane` and
+  `make prove-power` read release 1.1's RTL from the repository's history,
+  so they need a full clone and are not part of `make ci`.
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
-Every figure below comes from run 23 at commit `4676fb8`: the sign-off
+Every figure below comes from run 27 at commit `a461a16`: the sign-off
 command's reports (`build/signoff/csd` and `build/signoff/csd_eco`), at the
 slow corner with maximum RC for setup and at every corner for hold, and our
-own checks on the same databases. Release 1.0's figures are in
-`runs/release_1.0.rst`.
+own checks on the same databases. Earlier releases' figures are in
+`runs/release_1.0.rst` and `runs/release_1.1.rst`.
 
 | target | limit | base revision | change order | from |
 |---|---|---|---|---|
-| main clock | 122.88 MHz (8.138 ns) | setup WNS +0.091 ns (func, slow) | +0.090 ns, on the same base path | sign-off `slack` |
-| hold | 0 at slow, typical and fast | worst +0.049 ns (func, fast) | worst +0.049 ns (func, fast) | sign-off `slack` |
+| power under traffic | at most 52.0 mW (window 45,000 to 359,000 ns, typical) | 42.62 mW (release 1.1: 61.21) | 42.63 mW | sign-off `power`, `goals` |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS +0.083 ns (func, slow) | +0.017 ns, on the same base path | sign-off `slack` |
+| hold | 0 at slow, typical and fast | worst +0.050 ns (func, fast) | worst +0.050 ns (func, fast) | sign-off `slack` |
 | worst burst | 6,600 cycles | 6,344 cycles | 6,344 cycles | bench, `FIGURE burst_cycles` |
 | iteration turnaround | 9 cycles | 3 cycles | 3 cycles | bench, `FIGURE turnaround_cycles` |
-| size | 1.5 x 62,000 synthesized cells | 120,126 cells (59,570 without buffers and ties) | 120,012 (59,639) | sign-off `size` |
+| size | 1.5 x 62,000 synthesized cells | 118,275 cells (58,861 without buffers and ties) | 117,470 (58,563) | sign-off `size` |
 | die area | at most 3,493,000 um2 | 3,492,923 um2 | 3,492,923 um2 | sign-off `goals` |
-| starting utilization | 53%, about 1.6:1 | 52.9%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | same outline | `make check-floorplan` |
-| SRAM clock ahead of capture registers | every port | every port | clock tree frozen | `make check-clocks`, sign-off `frozen` |
-| u_select leaves and reserve | at most 8 sinks, 0.5 ns | 6 sinks, 1.863 ns | clock nets at most 8 sinks, 0.273 ns on the registers of `u_select` | `make check-clocks`, `make eco-frozen`, `make eco` (final stage) |
-| cells added, removed, resized, moved | 0 (metal-only) | | 0, 0, 0, 0 (386 nets routed again) | sign-off `goals` |
+| starting utilization | 53%, about 1.6:1 | 52.7%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | same outline | `make check-floorplan` |
+| clock tree | clock slew 150 ps, port register skew 0.5 ns | 113.9 ps, 0.242 ns (slow); mean arrival 2.713 ns (release 1.1: 2.994) | clock tree frozen | sign-off `clocks` |
+| SRAM clock ahead of capture registers | every port | every port, 0.5 to 1.1 ns | clock tree frozen | `make check-clocks`, sign-off `frozen` |
+| u_select leaves and reserve | at most 8 sinks, 0.5 ns | 8 sinks, 1.865 ns | clock nets at most 8 sinks (diodes left out, after the run), 0.925 ns on the registers of `u_select` | `make check-clocks`, `make eco-frozen`, `make eco` (final stage) |
+| cells added, removed, resized, moved | 0 (metal-only) | | 0, 0, 0, 0 (510 nets routed again) | sign-off `goals` |
 | base layers, placement, clock tree, ports, pins, outline | unchanged | | unchanged | sign-off `frozen` |
-| connections outside `u_select` and the spares | unchanged | | 237,371 pins, 0 changed | `make eco-frozen` |
-| spare cells | change-order set, clusters within about 150 um | 239 cells in the set, 66 clusters, farthest cell 151.9 um | 178 of the set used, clusters untouched | `make check-spares`, `make eco-frozen` |
+| connections outside `u_select` and the spares | unchanged | | 233,594 pins, 0 changed | `make eco-frozen` |
+| spare cells | change-order set, clusters within about 150 um | 239 cells in the set, 66 clusters, farthest cell 151.9 um | 174 of the set used, clusters untouched | `make check-spares`, `make eco-frozen` |
 | routing | no overflow, no DRC marker | 0 router violations | 0 | sign-off `routing` |
 | antennas | none | none | none | sign-off `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | met at every corner | sign-off `electrical` |
-| static IR drop | 3% per rail | 0.16% VDD, 0.19% VSS (TopMetal2 assumed at 100 um) | 0.16%, 0.19% | sign-off `ir` |
+| static IR drop | 3% per rail | 0.11% VDD, 0.12% VSS (TopMetal2 assumed at 100 um) | 0.11%, 0.12% | sign-off `ir` |
 | LVS | layout matches | passes | passes | sign-off `lvs` |
-| DRC | no violation | none, every deck (7,162 s) | none (8,176 s) | sign-off `drc` |
+| DRC | no violation | none, every deck (7,711 s) | none (6,882 s) | sign-off `drc` |
 | rtl, equivalence, gate simulation | pass | pass | pass, against the patched RTL | sign-off `rtl`, `equiv`, `gatesim` |
-| coverage | 90% of lines and branches | 99.5% and 99.1% | 99.5% and 99.1% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 95% | 90% and 95% | sign-off `mutants` |
-| scan | every chain shifts | 8 chains, 7,232 flops (158 spare) | the same chains | `make scan-shift`, `make eco-scan-shift` |
-| power | none set | 52.3 mW on the bench's workload | 52.6 mW | sign-off `power` |
+| coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | 93.3% and 100% | sign-off `mutants` |
+| scan | every chain shifts | 8 chains, 7,237 flops (158 spare) | the same chains | `make scan-shift`, `make eco-scan-shift` |
 
-The surviving mutants (all 9, 23 and 27, control 104 in the base and 105 in
-the change order, the same capture-enable change) keep every port equal to
-the unchanged RTL in every run (`runs/04_latency_mutants.rst`), so no test
-can catch them.
+The two surviving mutants of release 1.2's draw (all 24 and 28, in both
+revisions) are run 04's all 23 and 27 under new numbers: a lane compare
+term that equals the RTL's in every cycle and the loader's `mf_discard`
+change, which reaches no port (`runs/04_latency_mutants.rst`), so no test
+can catch them. This draw hit no SRAM capture enable, where release 1.1's
+other two survivors were.
 
 ## Layout of the repository
 
@@ -200,9 +225,9 @@ that the command's `[frozen]` table cannot: no connection change outside
 `u_select` and the spares, clock nets of at most 8 sinks, and the spares used
 and left; its self-test; and the scan shift of its netlist). Stage by stage: `make
 synth`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, all under
-`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 23
-(release 1.1) the base flow took 1 hour 15 minutes on 8 threads, the change
-order 43 minutes on 4, and each revision's sign-off about two hours, most of
-it in two DRC decks (front end and latch-up) that run on one thread. The two
-sign-offs run side by side, so the whole `make signoff` took 4 hours 24
-minutes.
+`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 27
+(release 1.2 candidate) the base flow took 1 hour 24 minutes on 8 threads,
+the change order 39 minutes on 4, and each revision's sign-off about two
+hours, most of it in two DRC decks (front end and latch-up) that run on one
+thread. The two sign-offs run side by side, so the whole `make signoff` took
+4 hours 8 minutes.
