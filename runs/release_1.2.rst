@@ -305,5 +305,7 @@ What stays open
   change whose wires pass the statistic unit has less room than this one.
 - ``make prove-lane`` and ``make prove-power`` read release 1.1's RTL from
   the repository's history, so they need a full clone, and they are not part
-  of ``make ci`` or ``make signoff``. They were run at commit ``82e8d60``,
-  and the RTL has not changed since.
+  of ``make ci`` or ``make signoff``. They passed at commit ``82e8d60``,
+  and again in the working repository after run 27 (commit ``b2562ab``,
+  same RTL), in about 3.5 minutes each, with each of their planted faults
+  failing.

@@ -134,7 +134,8 @@ done.
 - The lock check is N/A in a fresh clone. It was run on its own in the
   working repository at the same commit, and passes. `make prove-lane` and
   `make prove-power` read release 1.1's RTL from the repository's history,
-  so they need a full clone and are not part of `make ci`.
+  so they need a full clone and are not part of `make ci`. Both passed on
+  the RTL of this candidate.
 
 ## Targets and results of release 1.2
 
