@@ -102,7 +102,7 @@ VSS   467          0.16%               2.84%
 ====  ===========  ==================  ==================
 
 The drops in the block are those of the sign-off run on run 18, at worst
-1.5 mV on VDD and 1.9 mV on VSS. In release 1.2 (run 27) they were 0.11%
+1.5 mV on VDD and 1.9 mV on VSS. In release 1.2 (runs 27 and 28, same databases) they were 0.11%
 (1.31 mV) on VDD and 0.12% (1.49 mV) on VSS, with the block drawing 42.6 mW
 at the typical corner over the traffic of the bench's workload run (45,000
 to 359,000 ns), against 61.2 mW in release 1.1. The drops of the levels add, so if the chip
@@ -178,7 +178,7 @@ hresetn   AHB reset, active low                       released synchronously to 
   ``cm_ready`` are high from cycle ``r + 3``. STATUS.CLK_READY shows software
   whether the clk domain is out of reset.
 - The Liberty models carry the block's clock insertion as clock tree path
-  arcs. In the slow-corner model of release 1.2 (run 27) it is 1.44 to
+  arcs. In the slow-corner model of release 1.2 (runs 27 and 28, same databases) it is 1.44 to
   2.64 ns on ``clk`` and 0.43 to 0.49 ns on ``hclk`` for the rising edge
   (run 18: 2.56 to 3.10 ns and 0.38 to 0.39 ns).
 
@@ -281,7 +281,7 @@ its scan input in a chain of that same clock. The chain lengths above are
 run 18's, before the spares. In release 1.1 (run 23) the chains held 1,013, 1,014, 1,013,
 1,015, 1,036, 1,014 and 1,014 flops on ``clk`` and 113 on ``hclk``, 7,232 in
 all with 158 spare flops, and every chain shifted in both revisions. In
-release 1.2 (run 27) they hold 1,014, 1,014, 1,014, 1,031, 1,022, 1,014 and
+release 1.2 (runs 27 and 28, same databases) they hold 1,014, 1,014, 1,014, 1,031, 1,022, 1,014 and
 1,015 flops on ``clk`` and 113 on ``hclk``, 7,237 in all with the same 158
 spare flops.
 

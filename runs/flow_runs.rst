@@ -316,3 +316,16 @@ the flow are beside this file.
      - 0
      - 1,125,324
      - ``release_1.2.rst``
+   * - 28
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+       of commit ``69297df`` (run 27's build inputs, change-order check
+       fixed)
+     - GDS, sign-off and own checks of both revisions; SIGNOFF PASS on both,
+       42.62 mW, own checks passed, exit status 0; databases equal to run 27's
+     - +0.083
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,125,324
+     - ``release_1.2.rst``

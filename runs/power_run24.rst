@@ -215,5 +215,5 @@ The antenna repair of the metal-only stage then took the diode nearest to
 the gate's Metal3 island rather than to the gate (``eco_metal.rst``). On run
 26's base the stage ended with no net over the ratio, and sign-off's
 ``--only slack,antenna`` on that change order passed both (setup
-+0.017 ns). Run 27 (``release_1.2.rst``) built runs 25 and 26 again from a
-clean clone as release 1.2.
++0.017 ns). Runs 27 and 28 (``release_1.2.rst``) built runs 25 and 26 again from a
+clean clone, as the release 1.2 candidate and as release 1.2.

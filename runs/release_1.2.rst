@@ -1,25 +1,33 @@
-Run 27: release 1.2 candidate
-=============================
+Run 28: release 1.2
+===================
 
-Run 27 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-``a461a16`` with an empty build folder, run once from start to end without a
-stop or a change. It built both revisions to GDS, the change order as a
-metal-only revision on the base's spare cells, ran the sign-off command on
-``signoff/csd.toml`` and ``signoff/csd_eco.toml``, our own checks, the
-hand-off views of both and the comparison of each SPEF view with sign-off's
-parasitics. It took 4 hours 8 minutes, with the base flow to GDS taking
-1 hour 24 minutes on 8 threads, the change order 39 minutes on 4, and the
-two sign-offs running side by side. The tables of this record were printed by
+Run 28 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``69297df`` with an empty build folder, run once from start to end without a
+stop or a change, and it ended with exit status 0. It built both revisions to
+GDS, the change order as a metal-only revision on the base's spare cells, ran
+the sign-off command on ``signoff/csd.toml`` and ``signoff/csd_eco.toml``,
+our own checks, the hand-off views of both and the comparison of each SPEF
+view with sign-off's parasitics. It took 4 hours 8 minutes (4:07:40, at most
+9.1 GB resident in one process), with the base flow to GDS taking 1 hour
+21 minutes on 8 threads, the change order 38 minutes on 4, and the two
+sign-offs running side by side. The tables of this record were printed by
 ``scripts/release_table.py`` from the two ``report.json`` files of the run
 and by ``scripts/power_account.py`` from the base revision's power report;
 the rest is quoted from the run's log.
 
-Both levels signed off (``SIGNOFF PASS csd`` and ``SIGNOFF PASS csd_eco``),
-but the run is a release candidate, not the release. One item of our own
+Run 27, the release candidate, was the same ``make signoff`` at commit
+``a461a16``. Both levels signed off there too, but one item of our own
 change-order check failed on a fault of the check (it counted antenna
-diodes as clock sinks), so ``make signoff`` ended with an error. The check
-is fixed and passes on run 27's databases, and no build input changed, but
-one full ``make signoff`` at the fixed commit is still to be run.
+diodes as clock sinks), so ``make`` ended with an error. Commit ``b2562ab``
+fixed the check; no build input changed between the two commits. Run 28's
+tables from ``scripts/release_table.py`` are those of run 27 line for line,
+every figure of both ``report.json`` files is equal except the RTL
+simulation's seconds, ``runs/signoff.csv`` as recorded is the committed one,
+and the two pictures redrawn from run 28's DEF and GDS are byte for byte
+those of run 27 (``runs/csd_place.png``, ``runs/csd_route.png``). Sorted,
+run 28's log has every line of run 27's log apart from times, the exit
+status and the fixed check's item, and the final netlists and DEFs of both
+revisions are byte for byte equal, so the figures below hold for both runs.
 
 Release 1.2 is release 1.1 with its power under traffic cut from 61.21 to
 42.62 mW. The levers are those of the power account
@@ -187,8 +195,9 @@ cells_resized  n/a                                                              
 cells_moved    n/a                                                                         0
 =============  ==========================================================================  ==========================================================================
 
-DRC ran every deck of the kit and took 7,711 s on the base revision and
-6,882 s on the change order, the two side by side. The change order's
+DRC ran every deck of the kit and took 6,724 s on the base revision and
+7,175 s on the change order, the two side by side (run 27: 7,711 and
+6,882 s). The change order's
 ``frozen`` check passed every item (ports, clock tree, placement, base
 layers, pins, pin order, outline and the four layers above Metal5), and the
 goals' figures were::
@@ -260,23 +269,25 @@ spare check on a spare flop planted in the ``hclk`` chain::
 The change order's own checks gave::
 
     frozen: connections outside u_select and the spares          PASS (233594 pins held, 0 changed)
-    frozen: clock nets at most 8 sinks                           FAIL (largest 10, clknet_leaf_34_clk)
+    frozen: clock nets at most 8 sinks                           PASS (largest 8, clknet_leaf_249_clk_regs)
     frozen: general spare clusters untouched                     PASS (1188 cells and ties, 0 touched)
+    frozen: PASS
 
+and its self-test failed as it must on a planted connection change::
+
+    frozen: connections outside u_select and the spares          FAIL (233594 pins held, 1 changed) (first: u_stat.d_last\[0\]$_DFFE_PN_/D on _084020_, now on _083938_)
+
+In run 27 the second item read ``FAIL (largest 10, clknet_leaf_34_clk)``
 and ``make`` ended with an error, with ``eco-frozen`` as its one failed
-target. The
-failing item is a fault of the check, not of the layout. Six of the ten pins
+target. That was a fault of the check, not of the layout. Six of the ten pins
 on ``clknet_leaf_34_clk`` are antenna diodes that the base's router hung on
 the net to ``u_corr_b``'s clock pins, and the check counted them as sinks.
 Sign-off's fanout check does not (``clkbuf_leaf_34_clk/X``, 4 at most 8),
 and the base's clock check had left diodes out since run 25; the change
-order's check had not. After the run, ``scripts/check_frozen.tcl`` leaves
-diodes out too, and on run 27's databases it passes with 8 at most
-(``clknet_leaf_249_clk_regs``), while its self-test on the planted fault
-still fails as it must. The rest of the change order's own checks passed:
-the self-test, the scan shift through the same 8 chains and 7,237 flops,
-and the views. The full ``make signoff`` was not run again with the fixed
-check.
+order's check had not. Since commit ``b2562ab``, ``scripts/check_frozen.tcl`` leaves
+diodes out too. The rest of the change order's own checks passed in both
+runs: the scan shift through the same 8 chains and 7,237 flops, and the
+views.
 
 Each revision's SPEF views were compared with sign-off's file of the same
 corner by ``make views-spef`` and ``make eco-views-spef``: 75,882 nets and
@@ -287,9 +298,6 @@ its value, and all six comparisons passed.
 What stays open
 ---------------
 
-- One full ``make signoff`` at the commit with the fixed
-  ``scripts/check_frozen.tcl``, which makes the release. The fix changes no
-  build input, so the databases should be run 27's.
 - ``dominance_range`` in ``signoff/pending``, as in releases 1.0 and 1.1:
   the change order's 16-bit copy of the first statistic saturates at 255.996
   once the statistic reaches 65,536, so above that the floor is weaker than
@@ -298,6 +306,10 @@ What stays open
 - Because that row is open, ``signoff run --release`` was not run on either
   configuration.
 - The lock check ran apart from the clone, as above.
+- Release 1.1 stays at commit ``4676fb8``. Its ``.ci/run`` passed in a
+  fresh clone with an empty home folder and no locked limits beside it
+  (lock N/A, 7 minutes), on the same day as run 28. Its full ``make
+  signoff`` was not run again in this job; run 23 is its record.
 - The change order's worst path is a base path of the statistic unit,
   ``u_stat.e_value[0]`` to ``u_stat.d_last[35]``, which its rerouted wires
   take from +0.082 to +0.017 ns. Review item P2 asks for 0.15 ns on paths
@@ -307,5 +319,5 @@ What stays open
   the repository's history, so they need a full clone, and they are not part
   of ``make ci`` or ``make signoff``. They passed at commit ``82e8d60``,
   and again in the working repository after run 27 (commit ``b2562ab``,
-  same RTL), in about 3.5 minutes each, with each of their planted faults
+  the RTL of run 28), in about 3.5 minutes each, with each of their planted faults
   failing.

@@ -10,8 +10,9 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of release 1.2 (flow run 27, `make signoff` at
-commit `a461a16`, `runs/release_1.2.rst`), drawn with Metal2 to TopMetal1 and
+The picture is the routed GDS of release 1.2 (flow run 28, `make signoff` at
+commit `69297df`, `runs/release_1.2.rst`; drawn again from run 28, it is
+byte for byte run 27's), drawn with Metal2 to TopMetal1 and
 the macros in gray with their names. The seven SRAMs line the core's edges
 with their pins toward the logic. `runs/csd_place.png` shows the same run's
 placement with the cells colored by unit, the `u_select` region, the spare
@@ -47,7 +48,7 @@ Metal5 differ, so both revisions share every base layer.
 |---|---|---|
 | 1.0 | `d964e9e` | `runs/release_1.0.rst` |
 | 1.1 | `4676fb8` | `runs/release_1.1.rst` |
-| 1.2 (candidate) | `a461a16` | `runs/release_1.2.rst` |
+| 1.2 | `69297df` | `runs/release_1.2.rst` |
 
 A checkout of a release's commit and `make signoff` rebuild it.
 
@@ -96,25 +97,19 @@ revision (`runs/eco_metal.rst`).
 Release 1.2 cuts the power under traffic (the workload run's window from
 45,000 to 359,000 ns, typical corner) from release 1.1's 61.2 mW to
 42.6 mW, against the locked goal of at most 52.0 mW, with every other target
-of release 1.1 held. Run 27 (`runs/release_1.2.rst`) ran `make signoff` once
-from a clean clone of commit `a461a16` with an empty build folder, in 4 hours
-8 minutes. It is a release candidate: both levels signed off, but one item
-of our own change-order check failed on a fault of the check, so `make`
-ended with an error. The check is fixed and passes on run 27's databases;
-the full run at the fixed commit, which makes the release, is still to be
-done.
+of release 1.1 held. Release 1.2 is commit `69297df`, on which run 28
+(`runs/release_1.2.rst`) ran `make signoff` once from a clean clone with an
+empty build folder, in 4 hours 8 minutes, and ended with exit status 0.
+Run 27, the candidate at `a461a16`, gave the same databases and figures,
+but one item of our own change-order check failed there on a fault of the
+check (it counted antenna diodes as clock sinks), fixed in `b2562ab`.
 
 - Signed off: the base revision, `SIGNOFF PASS csd` (28 passed, none
   failed), with our own checks passed. It draws 42.6 mW, with setup
   +0.083 ns and hold +0.050 ns at sign-off.
 - Signed off: the change order as a metal-only revision, `SIGNOFF PASS
-  csd_eco` (29 passed, none failed), at 42.6 mW and +0.017 ns of setup. It
-  added, removed, resized and moved no cell and changed no base layer. Its
-  own check `make eco-frozen` failed on one item, clock nets of at most 8
-  sinks, because it counted six antenna diodes on one memory clock net as
-  sinks (sign-off reads 4). With diodes left out, as sign-off and the base's
-  clock check do, it passes on run 27's databases. The rest of its own
-  checks passed.
+  csd_eco` (29 passed, none failed), at 42.6 mW and +0.017 ns of setup, with its own checks passed. It
+  added, removed, resized and moved no cell and changed no base layer.
 - The account (`runs/power_account.rst`) puts a third of release 1.1's
   61.2 mW in the clock tree and ranks the register groups by power and load
   rate (`make load-rates`). Runs 24 to 26 (`runs/power_run24.rst`) took the
@@ -135,11 +130,13 @@ done.
   working repository at the same commit, and passes. `make prove-lane` and
   `make prove-power` read release 1.1's RTL from the repository's history,
   so they need a full clone and are not part of `make ci`. Both passed on
-  the RTL of this candidate.
+  the RTL of this release. Release 1.1's `.ci/run` at `4676fb8` passed
+  again in a fresh clone without the locked limits; its full `make signoff`
+  was not run again.
 
 ## Targets and results of release 1.2
 
-Every figure below comes from run 27 at commit `a461a16`: the sign-off
+Every figure below comes from run 28 at commit `69297df`: the sign-off
 command's reports (`build/signoff/csd` and `build/signoff/csd_eco`), at the
 slow corner with maximum RC for setup and at every corner for hold, and our
 own checks on the same databases. Earlier releases' figures are in
@@ -157,7 +154,7 @@ own checks on the same databases. Earlier releases' figures are in
 | starting utilization | 53%, about 1.6:1 | 52.7%, core 2,337.12 x 1,459.08 um (1.60:1), 54 of 54 floorplan checks | same outline | `make check-floorplan` |
 | clock tree | clock slew 150 ps, port register skew 0.5 ns | 113.9 ps, 0.242 ns (slow); mean arrival 2.713 ns (release 1.1: 2.994) | clock tree frozen | sign-off `clocks` |
 | SRAM clock ahead of capture registers | every port | every port, 0.5 to 1.1 ns | clock tree frozen | `make check-clocks`, sign-off `frozen` |
-| u_select leaves and reserve | at most 8 sinks, 0.5 ns | 8 sinks, 1.865 ns | clock nets at most 8 sinks (diodes left out, after the run), 0.925 ns on the registers of `u_select` | `make check-clocks`, `make eco-frozen`, `make eco` (final stage) |
+| u_select leaves and reserve | at most 8 sinks, 0.5 ns | 8 sinks, 1.865 ns | clock nets at most 8 sinks (largest 8, diodes left out), 0.925 ns on the registers of `u_select` | `make check-clocks`, `make eco-frozen`, `make eco` (final stage) |
 | cells added, removed, resized, moved | 0 (metal-only) | | 0, 0, 0, 0 (510 nets routed again) | sign-off `goals` |
 | base layers, placement, clock tree, ports, pins, outline | unchanged | | unchanged | sign-off `frozen` |
 | connections outside `u_select` and the spares | unchanged | | 233,594 pins, 0 changed | `make eco-frozen` |
@@ -167,7 +164,7 @@ own checks on the same databases. Earlier releases' figures are in
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner | met at every corner | sign-off `electrical` |
 | static IR drop | 3% per rail | 0.11% VDD, 0.12% VSS (TopMetal2 assumed at 100 um) | 0.11%, 0.12% | sign-off `ir` |
 | LVS | layout matches | passes | passes | sign-off `lvs` |
-| DRC | no violation | none, every deck (7,711 s) | none (6,882 s) | sign-off `drc` |
+| DRC | no violation | none, every deck (6,724 s) | none (7,175 s) | sign-off `drc` |
 | rtl, equivalence, gate simulation | pass | pass | pass, against the patched RTL | sign-off `rtl`, `equiv`, `gatesim` |
 | coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | 93.3% and 100% | sign-off `mutants` |
@@ -226,9 +223,9 @@ that the command's `[frozen]` table cannot: no connection change outside
 `u_select` and the spares, clock nets of at most 8 sinks, and the spares used
 and left; its self-test; and the scan shift of its netlist). Stage by stage: `make
 synth`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, all under
-`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 27
-(release 1.2 candidate) the base flow took 1 hour 24 minutes on 8 threads,
-the change order 39 minutes on 4, and each revision's sign-off about two
+`build/csd/`, and `make eco`, `eco-views` under `build/csd_eco/`. In run 28
+(release 1.2) the base flow took 1 hour 21 minutes on 8 threads,
+the change order 38 minutes on 4, and each revision's sign-off about two
 hours, most of it in two DRC decks (front end and latch-up) that run on one
 thread. The two sign-offs run side by side, so the whole `make signoff` took
 4 hours 8 minutes.
