@@ -174,9 +174,9 @@ hresetn   AHB reset, active low                       released synchronously to 
 - Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of
   ``hclk``. That is 40 ns with the functional clocks and 160 ns with both
   clocks at 25 MHz.
-- If ``r`` is the first ``clk`` cycle with ``rst_n`` high, ``mf_ready`` and
-  ``cm_ready`` are high from cycle ``r + 3``. STATUS.CLK_READY shows software
-  whether the clk domain is out of reset.
+- If ``r`` is the first ``clk`` cycle at whose closing edge ``rst_n`` is
+  sampled high, ``mf_ready`` and ``cm_ready`` are high from cycle ``r + 3``.
+  STATUS.CLK_READY shows software whether the clk domain is out of reset.
 - The Liberty models carry the block's clock insertion as clock tree path
   arcs. In the slow-corner model of release 1.2 (runs 27 and 28, same databases) it is 1.44 to
   2.64 ns on ``clk`` and 0.43 to 0.49 ns on ``hclk`` for the rising edge
@@ -321,6 +321,8 @@ Streams
   pairs frames by that number and drops the older one on a mismatch.
 - The sector index travels in the mf header, so a burst can never be judged by
   another sector's thresholds.
+- A record cut by ``rst_n`` has no ``res_last``, so the result receiver must
+  drop a partial record when ``rst_n`` asserts.
 
 Revisions
 ---------

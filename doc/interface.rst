@@ -65,8 +65,8 @@ beat           bits        content
 1 + 22k + n    63:32       ``y_k[22 + n]`` (data field 2, the same symbol of the field)
 =============  ==========  =====================================================
 
-A sample word holds the real part in bits 15:0 and the imaginary part in bits
-31:16, both signed.
+A sample word and a matrix entry each hold the real part in bits 15:0 and the
+imaginary part in bits 31:16, both signed.
 
 Correlation frame
 -----------------
@@ -131,25 +131,27 @@ Registers
 
 The registers are 32 bits wide and take word transfers only. A transfer with
 ``hsize`` other than 2 or with ``haddr[1:0]`` not zero gets an ERROR response
-and changes nothing. Unlisted addresses read as zero and ignore writes.
+and changes nothing. An ERROR is the two-cycle response of AHB-Lite, from the
+first data-phase cycle. Unlisted addresses read as zero and ignore writes. Bits
+not listed read as zero and ignore writes.
 
-==========  ===========  ======  ==========  ============================================
-offset      name         access  reset       fields
-==========  ===========  ======  ==========  ============================================
-0x000       ID           RO      0x43534401  block identifier
-0x004       CTRL         RW      0x00000000  bit 0 DONE_IE, bit 1 ERROR_IE
-0x008       CFG          RW      0x00000010  bits 4:0 MAX_CODES (17 to 31 act as 16)
-0x00C       STATUS       RW1C    0x00000000  bit 0 DONE, bit 1 MF_FRAME_ERR, bit 2 CM_FRAME_ERR, bit 3 PAIR_ERR, bit 8 CLK_READY (RO)
-0x010       BURSTS       RO      0x00000000  bits 15:0 bursts completed since hresetn, wrapping
-0x800       THR          RW      unknown     512 words, word ``16 s + p`` at ``0x800 + 4 (16 s + p)``, bits 15:0 Q8.8, bits 31:16 read zero
-==========  ===========  ======  ==========  ============================================
+==========  ===========  ======  ======================  ============================================
+offset      name         access  reset                   fields
+==========  ===========  ======  ======================  ============================================
+0x000       ID           RO      0x43534401              block identifier
+0x004       CTRL         RW      0x00000000              bit 0 DONE_IE, bit 1 ERROR_IE
+0x008       CFG          RW      0x00000010              bits 4:0 MAX_CODES (17 to 31 act as 16)
+0x00C       STATUS       RW1C    0x00000000 in bits 3:0  bit 0 DONE, bit 1 MF_FRAME_ERR, bit 2 CM_FRAME_ERR, bit 3 PAIR_ERR, bit 8 CLK_READY (RO)
+0x010       BURSTS       RO      0x00000000              bits 15:0 bursts completed since hresetn, wrapping
+0x800       THR          RW      unknown                 512 words, word ``16 s + p`` at ``0x800 + 4 (16 s + p)``, bits 15:0 Q8.8
+==========  ===========  ======  ======================  ============================================
 
 - DONE is set when the last beat of a result record is taken, and BURSTS
   counts it. The error bits are set by the events named in the framing rules.
   Events reach STATUS after the delays given under crossing latencies below. A
   write of one clears a bit, and an event in the same cycle wins.
 - CLK_READY is high while the clk domain is out of reset, seen through a
-  synchronizer.
+  synchronizer. ``hresetn`` does not clear it.
 - ``irq`` is the registered OR of ``DONE & DONE_IE`` and of any error bit with
   ``ERROR_IE``.
 - Register accesses have no wait state. THR accesses cross to the clk domain
@@ -191,10 +193,12 @@ This gives 5 or 6 for a write and always 8 for a read.
 A new request also waits until the acknowledge of the previous THR access has
 fallen on the hclk side. It can then rise at the third or fourth ``hclk`` edge
 after the end of the previous data phase at the earliest, where it would
-otherwise rise at the first edge after its own address phase. With ``g`` idle
-``hclk`` cycles between the two accesses (``g`` = 0 for an address phase in
-the last data-phase cycle of the previous one), the access waits ``2 - g`` to
-``3 - g`` cycles more while ``g`` is below 3.
+otherwise rise at the first edge after its own address phase. With ``g``
+``hclk`` cycles between the two THR accesses, idle or taken by register
+accesses (``g`` = 0 for an address phase in the last data-phase cycle of the
+previous one), the access waits ``2 - g`` to ``3 - g`` cycles more while ``g``
+is below 3. The first THR access after ``hresetn`` waits as for ``g`` of 3 or
+more.
 
 The threshold copy holds the port in cycles ``T0 + 2`` to ``T0 + 17``, and the
 engine always wins it. An access whose data phase overlaps these cycles can
@@ -241,8 +245,9 @@ in ``L + 1``. The hclk side sees the request two edges later and sets STATUS
 (and counts BURSTS) at the next edge. With the edge that takes the beat not
 counted, STATUS is set at ``hclk`` edge ``d + 2`` or ``d + 3``, between
 ``d Tc + 2 Th`` and ``d Tc + 3 Th`` later, and ``irq`` follows one edge after
-STATUS. An event that finds an earlier transfer still in the crossing waits for
-it to return, which adds up to 9 edges.
+STATUS. The four events share one crossing, and events pending together cross
+in one transfer. An event that finds an earlier transfer still in the crossing
+waits for it to return, which adds up to 9 edges.
 
 ================  ==================================  ===  ============  ============  ==============
 STATUS bit        beat that raises it                 d    STATUS edge   ``irq`` edge  STATUS, busy
@@ -262,11 +267,11 @@ Outcomes where requests meet
 ======================================  ==========================================================================
 case                                    outcome
 ======================================  ==========================================================================
-THR access during the threshold copy    The copy has priority and the access waits. A write that completed on AHB before ``T0`` is seen by that burst. A write that completes after ``T0`` applies from the next burst. A write whose clk-side access falls within the copy may or may not be seen by it (the order is free).
+THR access during the threshold copy    The copy has priority and the access waits. A write that completed on AHB before ``T0`` is seen by that burst. A write that completes after ``T0`` but by the end of the copy (cycle ``T0 + 17``) may or may not be seen by that burst. A later one applies from the next burst.
 THR write during a burst                The burst keeps the values it copied at its start.
 CFG write during a burst                Applies from the next burst, with the 40-cycle window of the specification.
 THR access while the clk domain is      ERROR response, and the table is not written. An access already in flight when ``rst_n`` asserts ends with
-in reset                                OKAY if the clk side completed it, else ERROR. With ERROR a write may or may not have been done.
+in reset                                OKAY if the clk side completed it, else ERROR once CLK_READY falls. With ERROR a write may or may not have been done.
 Register access during hresetn          Not possible, the slave is in reset.
 Register access in the first cycle      Taken normally.
 after hresetn
@@ -274,8 +279,10 @@ Stream beat during or just after        Not taken. Ready is low until three cycl
 rst_n
 Result back-pressure                    The record waits beat by beat. The next burst does not start until the last beat is taken, so the shadow buffer fills and both input readies stay low.
 STATUS clear and a new event            The event wins and the bit stays set.
+Register read right after a write to    Returns the value after the write.
+it
 rst_n in the middle of a record         The record is cut, ``res_valid`` falls at once, and the burst gives no DONE.
-hresetn alone during traffic            Streams go on unchanged. Events in transfer may be lost, and the engine takes the CFG reset value from its next snapshot onwards.
+hresetn alone during traffic            Streams go on unchanged. Events in transfer may be lost. The engine takes the CFG reset value for every burst whose ``T0`` begins 3 or more ``clk`` edges after ``hresetn`` falls. An earlier ``T0`` may take the old value.
 ======================================  ==========================================================================
 
 Integration

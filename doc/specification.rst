@@ -291,12 +291,15 @@ rst_n alone
   abandoned and no result is sent for it. ``res_valid``, ``mf_ready`` and
   ``cm_ready`` go low at once.
 - Internal reset is released at the second rising ``clk`` edge at which
-  ``rst_n`` is sampled high. If ``r`` is the first cycle with ``rst_n`` high,
-  ``mf_ready`` and ``cm_ready`` are high from cycle ``r + 3``.
+  ``rst_n`` is sampled high. If ``r`` is the first cycle at whose closing edge
+  ``rst_n`` is sampled high, ``mf_ready`` and ``cm_ready`` are high from cycle
+  ``r + 3``.
 - The threshold port is cleared synchronously (below) and the table keeps its
   contents.
 - ``csd_regs`` keeps its registers. Threshold accesses get an ERROR response
   while the clk domain is in reset, and STATUS shows it.
+- Events still in the crossing may be lost, so the DONE of a record whose last
+  beat was taken just before ``rst_n`` may not reach STATUS or BURSTS.
 
 hresetn alone
 ~~~~~~~~~~~~~
@@ -307,9 +310,9 @@ hresetn alone
 - ``hresetn`` is used directly in the hclk domain (its release is synchronous
   to ``hclk`` by the AHB rule), so an access in the first cycle after release
   is taken.
-- The engine, loader and result formatter go on. The configuration mirror
-  carries the reset values to the engine, which uses them from the next
-  snapshot.
+- The engine, loader and result formatter go on. The clk-side copy of CFG
+  returns to its reset value, and the interface gives the first burst that
+  takes it.
 - The threshold table keeps its contents.
 
 Threshold port
@@ -409,9 +412,10 @@ window. Channels between macros are at least 40 um.
 
 The macro strips block Metal1 to Metal4, and Metal5 runs horizontally, so no
 signal crosses a horizontal macro strip. Every macro therefore faces the logic
-from the core edge. Signals use Metal1 to Metal5. The grid uses Metal1 rails,
-Metal5 and TopMetal1 straps, and the block's supply pins are the TopMetal1
-straps, which the chip joins from TopMetal2.
+from the core edge. Signals use Metal1 to Metal5. The grid uses Metal1 rails
+and TopMetal1 straps joined by via stacks, with Metal5 straps over the upright
+macros. The block's supply pins are the TopMetal1 straps, which the chip joins
+from TopMetal2.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
