@@ -79,7 +79,7 @@ $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_place.odb flow/setup.tcl flow/cts.tcl f
 	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/6_cts.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_cts.log; exit 1; }
 	grep '^cts:' $(FLOW_BUILD)/logs/6_cts.log
 
-$(FLOW_BUILD)/7_grt.odb: $(FLOW_BUILD)/6_cts.odb flow/setup.tcl flow/global_route.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/7_grt.odb: $(FLOW_BUILD)/6_cts.odb flow/setup.tcl flow/global_route.tcl flow/diodes.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/logs/7_grt.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/7_grt.log; exit 1; }
 	grep '^grt:' $(FLOW_BUILD)/logs/7_grt.log
 
@@ -97,7 +97,7 @@ $(FLOW_BUILD)/%_slow.spef $(FLOW_BUILD)/%_fast.spef &: $(FLOW_BUILD)/%.odb flow/
 
 .SECONDARY: $(foreach stage,8_route 8_eco1 8_eco2,$(FLOW_BUILD)/$(stage)_slow.spef $(FLOW_BUILD)/$(stage)_fast.spef)
 
-$(FLOW_BUILD)/8_eco1.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/8_eco1.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl flow/diodes.tcl $(CONSTRAINTS)
 	ECO_MODE=repair ECO_IN=8_route ECO_OUT=8_eco1 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco1.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco1.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco1.log
 
@@ -106,11 +106,11 @@ $(FLOW_BUILD)/8_eco1.odb: $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(CONSTRA
 # endpoints: run 15's last one went from +0.039 to -0.0007 ns in it.
 SKEW_TARGET ?= 0.0
 FINAL_SKEW_TARGET ?= 0.02
-$(FLOW_BUILD)/8_eco2.odb: $(FLOW_BUILD)/8_eco1_slow.spef flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/8_eco2.odb: $(FLOW_BUILD)/8_eco1_slow.spef flow/eco.tcl flow/diodes.tcl $(CONSTRAINTS)
 	ECO_MODE=targeted SKEW_TARGET=$(SKEW_TARGET) ECO_IN=8_eco1 ECO_OUT=8_eco2 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco2.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco2.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco2.log
 
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco2_slow.spef flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco2_slow.spef flow/eco.tcl flow/diodes.tcl $(CONSTRAINTS)
 	ECO_MODE=targeted SKEW_TARGET=$(FINAL_SKEW_TARGET) ECO_IN=8_eco2 ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/8_eco.log; exit 1; }
 	grep '^eco:' $(FLOW_BUILD)/logs/8_eco.log
 
@@ -205,7 +205,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.tcl
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases bench early xcheck prove prove-lane prove-power ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest
+.PHONY: model-test cases bench early xcheck prove prove-lane prove-power ci load-rates power-sources check-clocks check-clocks-selftest signoff own-checks scan-shift scan-shift-selftest check-spares check-spares-selftest antenna-strict antenna-strict-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -280,7 +280,7 @@ prove-power:
 	$(call power_fault,stat,stat_partial_fault,csd_stat.sv,s/(op1 != MUL_NONE)/(op1 == MUL_NORM)/,partial products held outside normalizations)
 	$(call power_fault,top,top_fault,csd.sv,s/\.scan_en (scan_en)/.scan_en (test_mode)/,the memory gates opened by test_mode)
 
-ci: model-test prove xcheck bench flow-ci early
+ci: model-test prove xcheck bench flow-ci early antenna-strict-selftest
 
 # Load rate of every register group under the workload's traffic, for the power account.
 load-rates:
@@ -325,7 +325,18 @@ check-clocks-selftest: $(FLOW_BUILD)/9_final.odb
 	LAUNCH_REGISTERS='u_stat.g_energy*' CHECK_DB=$(FLOW_BUILD)/9_final.odb CHECK_SPEF=$(FLOW_BUILD)/9_final.spef $(OPENROAD) scripts/check_clocks.tcl > $(FLOW_BUILD)/logs/check_clocks_fault.log 2>&1; test $$? -ne 0
 	grep '^clocks: tapped nets launched from free leaves .*FAIL' $(FLOW_BUILD)/logs/check_clocks_fault.log
 
-own-checks: xcheck check-floorplan check-clocks check-clocks-selftest scan-shift check-spares check-spares-selftest
+# ANTENNAS INSIDE THE MACROS
+# check_antennas sees of an SRAM only what its LEF states, so each GDS is also checked with
+# a run-time copy of the kit's deck that counts the wire and gates inside the macros and a
+# diode only from the layer that joins it. The self-test must tell its three gates apart.
+antenna-strict: $(FLOW_BUILD)/9_final.gds scripts/antenna_strict.py
+	$(PYTHON_EXE) scripts/antenna_strict.py $(FLOW_BUILD)/9_final.gds --label csd --work build/antenna/csd > $(FLOW_BUILD)/logs/antenna_strict.log 2>&1; \
+	  status=$$?; grep '^antenna:' $(FLOW_BUILD)/logs/antenna_strict.log | tail -n 40; exit $$status
+
+antenna-strict-selftest: scripts/antenna_strict.py
+	$(PYTHON_EXE) scripts/antenna_strict.py --selftest --work build/antenna/selftest
+
+own-checks: xcheck check-floorplan check-clocks check-clocks-selftest scan-shift check-spares check-spares-selftest antenna-strict-selftest
 
 # The full sign-off of both revisions: every stage to GDS, the command in both modes, then
 # our own checks, the views and each SPEF view against sign-off's parasitics. The change
@@ -336,7 +347,7 @@ own-checks: xcheck check-floorplan check-clocks check-clocks-selftest scan-shift
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/9_final.gds
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 base-signoff eco-signoff base-views || status=1; \
+	$(MAKE) --no-print-directory -k -j5 base-signoff eco-signoff base-views antenna-strict eco-antenna-strict || status=1; \
 	$(MAKE) --no-print-directory -k views-spef eco-views-spef || status=1; \
 	exit $$status
 

@@ -428,6 +428,20 @@ its capture flop and for clock skew between the macro and that flop. Every
 capture register is therefore placed at its macro's pins, and the clock tree
 must bring each macro's clock pin no later than its capture flops.
 
+Antennas at the macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM LEFs give the router's antenna check only each pin's own gate and
+stub, not the wire inside the macro. That wire alone reaches 41% of the
+limit of 200 on an address pin (16.4 um2 of metal on 0.20 um2 of gate) and
+89% on a BIST enable, so a net into a macro can pass the flow's check and
+still break the rule in the GDS. We place an antenna diode beside every macro
+input and beside every gate that a macro output drives, before global
+routing, so that the shortest wire joins it to the pin. A diode protects a
+gate only on the layers that join the two, so a diode far along the net does
+not serve. The tie cells of the macro inputs hold at most four pins each,
+which keeps each tie net within the fanout of 8 with its diodes.
+
 Clock tree and power
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -9,7 +9,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_THREADS ?= 4
 ECO_RUN = ECO_THREADS=$(ECO_THREADS) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_BUILD)/1_synth.v $(OPENROAD)
 
-.PHONY: eco-src eco-synth eco-count eco-patch eco eco-views eco-views-spef eco-signoff eco-frozen eco-frozen-selftest eco-scan-shift
+.PHONY: eco-src eco-synth eco-count eco-patch eco eco-views eco-views-spef eco-signoff eco-frozen eco-frozen-selftest eco-scan-shift eco-antenna-strict
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -122,6 +122,10 @@ eco-frozen-selftest: $(ECO_BUILD)/9_final.odb
 	grep '^fault:' $(ECO_BUILD)/logs/frozen_fault.log
 	FROZEN_START=$(ECO_START) CHECK_DB=$(ECO_BUILD)/frozen_fault/9_final.odb $(OPENROAD) scripts/check_frozen.tcl > $(ECO_BUILD)/logs/check_frozen_fault.log 2>&1; test $$? -ne 0
 	grep '^frozen: connections outside u_select and the spares .*FAIL .*, 1 changed)' $(ECO_BUILD)/logs/check_frozen_fault.log
+
+eco-antenna-strict: $(ECO_BUILD)/9_final.gds scripts/antenna_strict.py
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ECO_BUILD)/9_final.gds --label csd_eco --work build/antenna/csd_eco > $(ECO_BUILD)/logs/antenna_strict.log 2>&1; \
+	  status=$$?; grep '^antenna:' $(ECO_BUILD)/logs/antenna_strict.log | tail -n 40; exit $$status
 
 eco-scan-shift: $(ECO_BUILD)/9_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/9_final.v SCAN_WORK=$(ECO_BUILD)/scan_shift

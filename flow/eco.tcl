@@ -4,6 +4,7 @@ set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
 open_stage build/csd/$stage_in.odb
 source flow/spares.tcl
+source flow/diodes.tcl
 
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "targeted"}]
 
@@ -309,6 +310,8 @@ puts [format "eco: after repair setup WNS %.3f ns (slow), hold WNS %.3f ns (fast
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow] \
   [sta::max_slew_violation_count]]
 set_thread_count 8
+
+pin_diodes_follow eco
 
 # Cells that kept their size are held while the new and resized ones are legalized.
 spare_restore eco

@@ -167,7 +167,8 @@ place_edge $west_pins Metal3 west $west_low $west_high
 # MACRO TIE CELLS
 # The scan stage shared the tie cells out in name order, so one tie could hold pins of two
 # macros hundreds of microns apart (0.95 ns of slew on a BIST pin in run 14). Each macro's
-# tied pins now get tie cells of their own, at most 8 pins each in order along its pin edge.
+# tied pins now get tie cells of their own, in order along its pin edge. A tie holds at most
+# 4 pins, because every macro input also gets a diode and the net keeps to the fanout of 8.
 proc tie_macro_pins {} {
   set block [ord::get_db_block]
   set count 0
@@ -195,11 +196,11 @@ proc tie_macro_pins {} {
     dict for {master_name pins} $tied {
       set pins [lsort -integer -index 0 [lsort -integer -index 1 $pins]]
       set master [[ord::get_db] findMaster $master_name]
-      for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      for {set first 0} {$first < [llength $pins]} {incr first 4} {
         set name macro_${master_name}_$count
         set cell [odb::dbInst_create $block $master $name]
         set group_net [odb::dbNet_create $block ${name}_net]
-        foreach pin [lrange $pins $first [expr {$first + 7}]] {
+        foreach pin [lrange $pins $first [expr {$first + 3}]] {
           lassign $pin x y iterm output
           $iterm disconnect
           $iterm connect $group_net

@@ -2,6 +2,8 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage build/csd/6_cts.odb
 source flow/spares.tcl
+source flow/diodes.tcl
+pin_diodes_insert
 
 # ROUTING RESOURCES
 # Metal2 carries most pin access and crowds first, so it keeps the largest reserve.
@@ -28,6 +30,7 @@ proc report_step {label} {
 # Each repair moves cells, so the touched nets are routed again incrementally.
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
+pin_diodes_follow grt
 spare_restore grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -47,6 +50,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 report_step "after hold repair"
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
+pin_diodes_follow grt
 spare_restore grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
