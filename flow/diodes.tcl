@@ -3,9 +3,10 @@
 # a macro are not counted, and three nets into the macros were over the ratio in release
 # 1.2's GDS. Every macro input, and every gate that a macro output drives, therefore gets a
 # diode of its own beside the pin before global routing, so that the shortest wire joins it.
+# Only letters, digits and underscores, since SPEF and Verilog escape the rest differently.
 proc diode_name {iterm} {
-  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_diode
-  return [string map {. _ / _ \[ _ \] {}} $name]
+  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  return [string trim [regsub -all {[^A-Za-z0-9_]+} $name _] _]_diode
 }
 
 proc signal_pin {iterm direction} {
