@@ -4,7 +4,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad -no_init -exit
 FLOW_BUILD = build/csd
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs
+# ORFS runs on one job slot. With a free slot of make signoff's -j, two of its rules ran the
+# same Yosys step at once in one work folder, and the change order's synthesis failed.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs
 CORE_UTILIZATION ?= 53
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/csd_func.sdc constraints/csd_common.tcl
