@@ -329,3 +329,28 @@ the flow are beside this file.
      - 0
      - 1,125,324
      - ``release_1.2.rst``
+   * - 29
+     - diodes beside every SRAM input and every gate that an SRAM drives,
+       macro ties of 4 pins (commit ``248d85a``, diode names renamed by
+       script after detailed routing); change order by ``make eco``
+     - GDS of both revisions; strict antenna check passed on both (2 gates
+       at 208.6); sign-off passed every check but DRC, which was still
+       running at the stop
+     - +0.102
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 1,136,858
+     - ``macro_antennas.rst``
+   * - 30
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+       ``cebd240``
+     - stopped during detailed routing, to free the cores for run 29
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``macro_antennas.rst``

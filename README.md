@@ -126,6 +126,12 @@ check (it counted antenna diodes as clock sinks), fixed in `b2562ab`.
   order's worst path is a base path in the statistic unit at +0.017 ns,
   below the 0.15 ns that review item P2 asks for on paths that the change's
   wires pass.
+- Fault found after the release: its GDS breaks the antenna rule on three
+  nets into the SRAMs (ratios of 222 to 235 against 200) once the metal and
+  gates inside the macros are counted, which the command's antenna check
+  does not see. From commit `248d85a` the flow puts a diode beside every
+  macro input and every gate that a macro drives, and `make antenna-strict`
+  checks each GDS with the macros counted (`runs/macro_antennas.rst`).
 - The lock check is N/A in a fresh clone. It was run on its own in the
   working repository at the same commit, and passes. `make prove-lane` and
   `make prove-power` read release 1.1's RTL from the repository's history,
@@ -133,6 +139,28 @@ check (it counted antenna diodes as clock sinks), fixed in `b2562ab`.
   the RTL of this release. Release 1.1's `.ci/run` at `4676fb8` passed
   again in a fresh clone without the locked limits; its full `make signoff`
   was not run again.
+
+## After release 1.2: diodes at the macro pins
+
+The flow from commit `248d85a` places an antenna diode beside every SRAM
+input and every gate that an SRAM output drives, and checks each GDS with
+the macros' own metal and gates counted (`runs/macro_antennas.rst`). Run 29
+built both revisions with it in the working checkout, on 8 threads for the
+base and 4 for the change order. Its later stages started from a database
+whose 336 diodes were renamed by a one-off script after a naming fault (fixed in
+`cebd240`), so it is a trial and not a release. A clean `make signoff` of
+the current commit has not been run.
+
+| figure | limit | base (run 29) | change order (run 29) | from |
+|---|---|---|---|---|
+| antennas with the macros counted | ratio 200 (up to 220 stands) | 2 gates at 208.6, none over 220 (release 1.2: 3 nets at 222 to 235) | the same 2 gates | `make antenna-strict`, `make eco-antenna-strict` |
+| sign-off checks | all pass | 28 passed; DRC still running at the stop | 30 passed; DRC still running at the stop | sign-off |
+| setup, hold | 0 | +0.102 ns, +0.039 ns | +0.068 ns, +0.039 ns | sign-off `slack` |
+| power under traffic | at most 52.0 mW | 42.39 mW (instance table) | 42.41 mW | sign-off `power` |
+| cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | sign-off `goals` |
+
+The base revision's own checks after the command were not reached. Run
+29 is not signed off.
 
 ## Targets and results of release 1.2
 
@@ -200,7 +228,8 @@ project's sign-off, together with OpenROAD, OpenROAD-flow-scripts with the
 ihp-sg13g2 platform, Yosys with the slang front end, Verilator, Icarus Verilog
 and the IHP SG13G2 PDK under `$PDK_ROOT`. Python 3.11 with pytest runs the
 model tests. The scan shift check needs Icarus Verilog 13 or later first in
-`PATH`, and KLayout's Python module (`$PYTHON_EXE`) draws the layout picture.
+`PATH`, KLayout runs the strict antenna check, and KLayout's Python module
+(`$PYTHON_EXE`) draws the layout picture and that check's self-test case.
 
 ## Test command
 
@@ -209,13 +238,19 @@ model tests. The scan shift check needs Icarus Verilog 13 or later first in
 It runs the model tests, the saturation proof, the X-check, the sign-off command on the bench, its
 coverage and its mutants (`signoff run signoff/csd.toml --only
 lock,design,bench,coverage,mutants`), the flow through global placement with
-the floorplan and scan check, and the early sign-off of the placed database.
-`.ci/run` installs pytest and calls it.
+the floorplan and scan check, the early sign-off of the placed database and
+the self-test of the strict antenna check. `.ci/run` installs pytest and
+calls it.
 
 `make signoff` builds every stage of the base revision to GDS and its
 hand-off views, runs the sign-off command in full and then our own checks
 (`make own-checks`: X-check, floorplan check, clock tree check, the scan
-shift through every chain and the spare check with its self-test). It then
+shift through every chain, the spare check with its self-test and the
+self-test of the strict antenna check). Beside the two sign-offs it runs
+`make antenna-strict` and `make eco-antenna-strict`, which check each GDS
+for antennas with the metal and gates inside the macros counted, since the
+command's check sees of a macro only what its LEF states (the pending row
+`macro_antennas`). It then
 builds the change-order revision (`make eco`) on the base's final database
 with its views, runs the command on `signoff/csd_eco.toml` and the change
 order's own checks (`make eco-frozen`, which holds the half of the freeze
