@@ -160,6 +160,9 @@ strict check lists them in both revisions:
     antenna: csd gate at (2018.24, 1287.89), Ant.b_Metal2 and 5 higher, ratio up to 208.6: stands (up to 220)
     antenna: csd 2 gates over the limit of 200, 0 over 220 or unread: PASS
 
+Hold at fast is +0.039 ns in both revisions (release 1.2: +0.050 ns), at
+``u_loader.sh_cm_wdata_a[10]``. The cause was not looked into.
+
 The change order's metal-only stage took 8 diodes of its set for 7 nets
 over the ratio, and its hold at fast is that of the base. The change
 order's worst setup path is in the change itself, at +0.068 ns (release
