@@ -354,3 +354,27 @@ the flow are beside this file.
      -
      -
      - ``macro_antennas.rst``
+   * - 31
+     - release 1.3: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+       of ``ac436d2`` (the flow of run 29 from committed files)
+     - GDS of both revisions; SIGNOFF PASS on both, DRC included; strict
+       antenna check passed on both (2 gates at 208.6)
+     - +0.102
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 1,136,858
+     - ``release_1.3.rst``
+   * - 32
+     - release 1.2's flow (``1e748e3``), base revision rebuilt to GDS
+       beside run 31, then the strict antenna check of ``ac436d2``
+     - GDS; strict antenna check failed: 6 gates at 220.6 to 234.7 in
+       ``u_res_f1_b``, ``u_corr_a`` and ``u_res_f0_a``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``macro_antennas.rst``

@@ -1,5 +1,5 @@
-Runs 29 and 30: diodes at the macro pins
-========================================
+Runs 29 to 31: diodes at the macro pins
+=======================================
 
 Release 1.2's GDS breaks the antenna rule on three nets into the SRAMs once
 the metal and gates inside the macros are counted, although the sign-off
@@ -17,7 +17,8 @@ pin                                   net           layer         ratio
 
 against the limit of 200, in both revisions. These figures were taken on
 release 1.2's GDS with the stricter copy of the kit's deck described below.
-We did not rebuild release 1.2's GDS, so our own check was not run on it.
+Our own check on a rebuild of that GDS is in the section "Release 1.2's
+GDS, rebuilt".
 
 Cause
 -----
@@ -44,7 +45,8 @@ Fix
 - A repair that puts a cell in front of a macro input (the resizer's hold
   buffers, the ECO rounds' SRAM slew buffers) would leave the pin's diode on
   the old net. After every repair the diode is moved onto the pin's new
-  net, and both nets lose their wires. Runs 29 and 30 moved none.
+  net, and both nets lose their wires. Runs 29 and 31 moved none at
+  global route and 18 in the second post-route round.
 - The macro tie cells hold at most 4 pins instead of 8, so that a tie net
   with its diodes keeps Liberty's fanout of 8 (353 tie cells in run 29).
 - ``make antenna-strict`` and ``make eco-antenna-strict`` run
@@ -165,8 +167,9 @@ Hold at fast is +0.039 ns in both revisions (release 1.2: +0.050 ns), at
 
 The change order's metal-only stage took 8 diodes of its set for 7 nets
 over the ratio, and its hold at fast is that of the base. The change
-order's worst setup path is in the change itself, at +0.068 ns (release
-1.2: +0.017 ns on a base path).
+order's worst setup path is the base's worst, ``u_stat.e_value[2]`` to
+``u_stat.d_last[34]``, which its rerouted wires take to +0.068 ns (release
+1.2: +0.017 ns on a base path of the same unit).
 
 The change order's synthesis in ``make signoff`` failed with
 ``json.decoder.JSONDecodeError`` in ORFS's ``mem_dump.py``. Its log shows
@@ -176,8 +179,8 @@ free job slot that ``-j5`` left, make ran the rule twice in one work
 folder. Commit ``e0fb530`` calls ORFS with ``-j1``. ``make eco`` on its own
 then passed. The fix was not run inside a whole ``make signoff``.
 
-The picture of run 29's routed GDS is ``csd_route_run29.png``. At this
-scale the diodes do not show.
+The picture of run 29's routed GDS is byte for byte run 31's,
+``csd_route.png``. At this scale the diodes do not show.
 
 Run 30
 ------
@@ -188,16 +191,55 @@ fault. The second, at ``cebd240``, was stopped during detailed routing to
 give run 29's sign-off the cores, since both could not end within the
 session. Run 30 therefore has no result.
 
+Release 1.2's GDS, rebuilt
+--------------------------
+
+The base revision's GDS of commit ``1e748e3`` (release 1.2's flow and RTL;
+the two commits after ``69297df`` change only documents) was rebuilt with
+``make build/csd/9_final.gds`` in a fresh clone, on 8 threads, beside
+run 31. ``scripts/antenna_strict.py`` of the current commit then checked
+it, and failed it::
+
+    antenna: csd-1e748e3 gate at (2029.46, 1298.92), Ant.b_Metal2 and 5 higher, ratio up to 234.7: FAIL
+    antenna: csd-1e748e3 gate at (2029.46, 1300.95), Ant.b_Metal2 and 5 higher, ratio up to 234.7: FAIL
+    antenna: csd-1e748e3 gate at (213.57, 709.16), Ant.b_Metal3 and 4 higher, ratio up to 220.6: FAIL
+    antenna: csd-1e748e3 gate at (215.60, 709.16), Ant.b_Metal3 and 4 higher, ratio up to 220.6: FAIL
+    antenna: csd-1e748e3 gate at (883.13, 98.44), Ant.b_Metal3 and 4 higher, ratio up to 229.6: FAIL
+    antenna: csd-1e748e3 gate at (883.13, 100.46), Ant.b_Metal3 and 4 higher, ratio up to 229.6: FAIL
+    antenna: csd-1e748e3 16 gates over the limit of 200, 6 over 220 or unread: FAIL
+
+The six gates over 220 are three pairs, one pair in each of the three
+macros of the table above: 234.7 on Metal2 in ``u_res_f1_b`` (table: 235
+on Metal2), 229.6 on Metal3 in ``u_corr_a`` (table: 231 on Metal4) and
+220.6 on Metal3 in ``u_res_f0_a`` (table: 222 on Metal3). The check reports
+gate positions, not pins; the pins were not traced from them, and the
+differences of up to 1.4 and the one layer that differs were not looked
+into. Ten more gates lie from 200.4 to 213.6 and stand: eight inside
+``u_res_f1_b``, ``u_res_f0_a`` and ``u_res_f1_a``, and a pair at 200.4 in
+the standard cells just above ``u_corr_b``. The sign-off
+command's ``antenna`` check, run alone (``--only antenna``) on the same
+database, passed it, so the pending row ``macro_antennas`` keeps its
+``tool:`` reason.
+
+Run 31
+------
+
+Run 31 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+``ac436d2``, built from committed files alone; it is release 1.3
+(``release_1.3.rst``). Every stage gave run 29's figures, and its final DEF
+of each revision differs from run 29's only in the names of the 336 diodes
+that run 29 renamed by script. Both sign-offs passed, DRC included (base
+9,404 s, change order 9,596 s), and the strict antenna check passed both
+GDS with the same two gates at 208.6. The base revision's own checks
+passed. The ``-j1`` fix of ``e0fb530`` held: the change order's synthesis
+ran inside ``make signoff`` and the change order was built and signed off
+there.
+
 Not run
 -------
 
-- Our strict check on release 1.2's GDS, which was not rebuilt.
-- A clean ``make signoff`` of the current commit (run 30 was stopped).
-- DRC of either revision, and the base revision's own checks after the
-  command (X-check, floorplan, clock tree, scan shift, spares). Both DRC
-  runs were still in their long decks at the stop, 2 h 20 min (base) and
-  55 min (change order) after they started on a loaded machine. Of the
-  decks that had ended, the reports of the base (front, back, wells and
-  four of the extra decks) and of the change order (front, back, wells
-  and two extra decks) hold no marker. That is a reading of partial
-  output, not a verdict.
+- The pins behind the gates that the strict check reports, in release
+  1.2's rebuilt GDS: the check gives positions, and they were matched to
+  macros, not to pins.
+- The change order's own checks and the SPEF view comparisons of run 31
+  had not ended when the record was written (``release_1.3.rst``).

@@ -10,10 +10,10 @@ AHB-Lite register port on its own 100 MHz clock.
 
 ![Routed design](runs/csd_route.png)
 
-The picture is the routed GDS of release 1.2 (flow run 28, `make signoff` at
-commit `69297df`, `runs/release_1.2.rst`; drawn again from run 28, it is
-byte for byte run 27's), drawn with Metal2 to TopMetal1 and
-the macros in gray with their names. The seven SRAMs line the core's edges
+The picture is the routed GDS of release 1.3 (flow run 31, `make signoff` at
+commit `ac436d2`, `runs/release_1.3.rst`; it is byte for byte run 29's),
+drawn with Metal2 to TopMetal1 and the macros in gray with their names. At
+this scale the antenna diodes beside the macro pins do not show. The seven SRAMs line the core's edges
 with their pins toward the logic. `runs/csd_place.png` shows the same run's
 placement with the cells colored by unit, the `u_select` region, the spare
 cells in black and the 155 clock gates in yellow.
@@ -49,6 +49,7 @@ Metal5 differ, so both revisions share every base layer.
 | 1.0 | `d964e9e` | `runs/release_1.0.rst` |
 | 1.1 | `4676fb8` | `runs/release_1.1.rst` |
 | 1.2 | `69297df` | `runs/release_1.2.rst` |
+| 1.3 | `ac436d2` | `runs/release_1.3.rst` |
 
 A checkout of a release's commit and `make signoff` rebuild it.
 
@@ -140,27 +141,64 @@ check (it counted antenna diodes as clock sinks), fixed in `b2562ab`.
   again in a fresh clone without the locked limits; its full `make signoff`
   was not run again.
 
-## After release 1.2: diodes at the macro pins
+## Release 1.3
 
-The flow from commit `248d85a` places an antenna diode beside every SRAM
-input and every gate that an SRAM output drives, and checks each GDS with
-the macros' own metal and gates counted (`runs/macro_antennas.rst`). Run 29
-built both revisions with it in the working checkout, on 8 threads for the
-base and 4 for the change order. Its later stages started from a database
-whose 336 diodes were renamed by a one-off script after a naming fault (fixed in
-`cebd240`), so it is a trial and not a release. A clean `make signoff` of
-the current commit has not been run.
+Release 1.3 is release 1.2 with an antenna diode beside every SRAM input
+and every gate that an SRAM output drives, so that no net into or out of a
+macro breaks the antenna rule once the metal and gates inside the macros
+count (`runs/macro_antennas.rst`). Release 1.3 is commit `ac436d2`, on
+which run 31 (`runs/release_1.3.rst`) ran `make signoff
+SIGNOFF_FLAGS=--record` once from a clean clone with an empty build
+folder; both sign-offs passed.
 
-| figure | limit | base (run 29) | change order (run 29) | from |
+- Signed off: the base revision, `SIGNOFF PASS csd` (28 passed, none
+  failed), with our own checks passed. It draws 42.39 mW, with setup
+  +0.102 ns and hold +0.039 ns at sign-off.
+- Signed off: the change order as a metal-only revision, `SIGNOFF PASS
+  csd_eco` (29 passed, none failed), at 42.41 mW and +0.068 ns of setup,
+  on the same statistic-unit path as the base's worst (release 1.2:
+  +0.017 ns). It added, removed, resized and moved no cell and routed 468
+  nets again. Its own checks (`make eco-frozen`, its self-test, the scan
+  shift and the views) were still running when this record was written;
+  run 29's passed on the same layout.
+- Antennas with the macros counted: `make antenna-strict` and `make
+  eco-antenna-strict` pass both GDS. Two gates inside `u_res_f1_b` read
+  208.6 on Metal2 and stand under the allowance of 220; none is over 220.
+  On release 1.2's GDS, rebuilt from `1e748e3` (run 32), the same check
+  fails six gates at 220.6 to 234.7 in the three macros of the fault
+  (`u_res_f1_b`, `u_corr_a`, `u_res_f0_a`), while the command's `antenna`
+  check passes that GDS.
+- The flow puts 1,956 diodes at macro inputs and 336 at gates that a
+  macro drives, right after the clock tree, and moves a macro input's diode
+  onto the pin's new net when a repair buffers the pin (18 in the second
+  post-route round). Macro tie cells hold 4 pins (was 8), so tie nets keep
+  the fanout of 8.
+- Open: the rule's range (`dominance_range` in `signoff/pending`), as in
+  earlier releases, so `signoff run --release` was not run. The pending row
+  `macro_antennas` keeps its `tool:` reason: the command's antenna check
+  sees of a macro only its LEF, and `make antenna-strict` stands in.
+- Hold at fast is +0.039 ns in both revisions (release 1.2: +0.050 ns), on
+  the input path from `cm_data[10]` to `u_loader.sh_cm_wdata_a[10]`: the
+  data takes 0.111 ns from the port (one `buf_8`), and the capture
+  register's clock arrives 0.118 ns after that of the port budget's
+  reference register. The path was not compared with release 1.2's.
+- The lock check is N/A in a fresh clone. It was run on its own in the
+  working repository at the same commit, and passes.
+
+| figure | limit | base revision | change order | from |
 |---|---|---|---|---|
-| antennas with the macros counted | ratio 200 (up to 220 stands) | 2 gates at 208.6, none over 220 (release 1.2: 3 nets at 222 to 235) | the same 2 gates | `make antenna-strict`, `make eco-antenna-strict` |
-| sign-off checks | all pass | 28 passed; DRC still running at the stop | 30 passed; DRC still running at the stop | sign-off |
-| setup, hold | 0 | +0.102 ns, +0.039 ns | +0.068 ns, +0.039 ns | sign-off `slack` |
-| power under traffic | at most 52.0 mW | 42.39 mW (instance table) | 42.41 mW | sign-off `power` |
-| cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | sign-off `goals` |
+| antennas with the macros counted | ratio 200 (up to 220 stands) | 2 gates at 208.6, none over 220 | the same 2 gates | `make antenna-strict`, `make eco-antenna-strict` |
+| power under traffic | at most 52.0 mW | 42.39 mW (release 1.2: 42.62) | 42.41 mW | sign-off `power` |
+| main clock | 122.88 MHz (8.138 ns) | setup WNS +0.102 ns (func, slow) | +0.068 ns, on the base's worst path | sign-off `slack` |
+| hold | 0 at every corner | +0.039 ns (func, fast) | +0.039 ns | sign-off `slack` |
+| clock tree | clock slew 150 ps, port register skew 0.5 ns | 109.0 ps, 0.230 ns; mean arrival 2.598 ns (slow) | clock tree frozen | sign-off `clocks` |
+| cell area, utilization | die at most 3,493,000 um2 | 1,136,858 um2 of cells, 58.0% of the core (release 1.2: 1,125,324) | same cells | sign-off `placement` |
+| static IR drop | 3% per rail | 0.11% VDD, 0.13% VSS | 0.11%, 0.14% | sign-off `ir` |
+| DRC, LVS | no violation, layout matches | none, every deck (9,404 s on a loaded machine); passes | none (9,596 s); passes | sign-off `drc`, `lvs` |
+| cells added, removed, resized, moved | 0 (metal-only) | | 0, 0, 0, 0 (468 nets routed again) | sign-off `goals` |
 
-The base revision's own checks after the command were not reached. Run
-29 is not signed off.
+The table below is release 1.2's. Release 1.3's other figures are in
+`runs/release_1.3.rst`.
 
 ## Targets and results of release 1.2
 
