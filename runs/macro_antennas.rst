@@ -230,10 +230,10 @@ Run 31 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
 of each revision differs from run 29's only in the names of the 336 diodes
 that run 29 renamed by script. Both sign-offs passed, DRC included (base
 9,404 s, change order 9,596 s), and the strict antenna check passed both
-GDS with the same two gates at 208.6. The base revision's own checks
+GDS with the same two gates at 208.6. The own checks of both revisions
 passed. The ``-j1`` fix of ``e0fb530`` held: the change order's synthesis
 ran inside ``make signoff`` and the change order was built and signed off
-there.
+there, and ``make signoff`` ended with exit status 0.
 
 Not run
 -------
@@ -241,5 +241,3 @@ Not run
 - The pins behind the gates that the strict check reports, in release
   1.2's rebuilt GDS: the check gives positions, and they were matched to
   macros, not to pins.
-- The change order's own checks and the SPEF view comparisons of run 31
-  had not ended when the record was written (``release_1.3.rst``).

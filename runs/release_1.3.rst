@@ -3,7 +3,8 @@ Run 31: release 1.3
 
 Run 31 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
 ``ac436d2`` with an empty build folder and an empty home folder, run once
-from start to end without a stop or a change. It built both revisions to
+from start to end without a stop or a change, and it ended with exit
+status 0 after 5 hours 32 minutes (17:17 to 22:50). It built both revisions to
 GDS, the change order as a metal-only revision on the base's spare cells,
 ran the sign-off command on ``signoff/csd.toml`` and
 ``signoff/csd_eco.toml``, the strict antenna check on both GDS, our own
@@ -141,11 +142,18 @@ The base revision's own checks passed: the X-check (``XCHECK PASS``), the
 floorplan check, the clock tree check (clock nets of at most 8 sinks, every
 SRAM port ahead of its capture registers), the scan shift through 8 chains
 of 7,237 flops, the spare check, and the self-tests of the clock, spare and
-strict antenna checks. The change order's own checks (``make
-eco-frozen``, its self-test, ``make eco-scan-shift`` and the views) and
-the SPEF view comparisons of both revisions had not ended when this record
-was written, so they are not part of it; run 29's change-order checks
-passed on a layout that differs from run 31's only in diode names.
+strict antenna checks. The change order's own checks passed::
+
+    frozen: connections outside u_select and the spares          PASS (235573 pins held, 0 changed)
+    frozen: clock nets at most 8 sinks                           PASS (largest 8, clknet_leaf_4_clk_regs)
+    frozen: general spare clusters untouched                     PASS (1188 cells and ties, 0 touched)
+    frozen: PASS
+
+with 76 cells of the copy set used (6 of them diodes) and 29 left, 61 of
+the select set used and 33 left, and all 40 taps used. Its self-test failed
+as it must on a planted connection change, and the scan shift of its
+netlist and its views passed. Each revision's SPEF views matched sign-off's
+file of the same corner in all six comparisons (``spef: PASS``).
 
 What stays open
 ---------------
